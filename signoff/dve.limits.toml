@@ -74,3 +74,7 @@ max = 7100
 figure = "latency_adjusted_cycles"  # FIGURE latency_cycles and FIGURE trial_passes
 value = "bench_latency_cycles - 1920 * max(bench_trial_passes - 2, 0)"
 max = 9000
+
+[[goal]]
+figure = "die_area_um2"  # outline at RTL freeze: 1,913.28 x 1,198.26 um, 53% utilization after scan
+max = 2292607
