@@ -123,3 +123,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DVE_ROOT)/flow/pre_global_route.tcl
 # Decap cells break the kit's rule M1.b beside some cells, so only plain
 # fill cells are placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# Slack again on sign-off's capacitance scaling at each corner.
+export POST_FINAL_REPORT_TCL = $(DVE_ROOT)/flow/final_corners.tcl
