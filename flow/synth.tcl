@@ -7,11 +7,16 @@
 # and is dropped before fine mapping, so unused registers still go away,
 # while the marker keeps the register's name ahead of its port aliases.
 
+# -nordff keeps the amplitude registers of the lanes and the coder ahead of
+# their code tables, where memory_dff would move them behind the tables as
+# unnamed flops. -nofsm keeps the coder's slot_area in its RTL encoding.
+# Both keep every register in step with the RTL for the rtl comparison.
+
 proc synth {args} {
   if {[lsearch -exact $args fine:] >= 0} {
     yosys setattr -unset keep a:dve_register
   }
-  yosys synth {*}$args
+  yosys synth -nordff -nofsm {*}$args
 }
 
 # Flops are named after their own output wire just before mapping.
