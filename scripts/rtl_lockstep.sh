@@ -3,9 +3,10 @@
 # rtl_lockstep.sh                RTL against gate netlist, cycle by cycle
 # ============================================================================
 
-# Usage: scripts/rtl_lockstep.sh [--break] [NETLIST]
-# Exit status 0 on a pass and 1 on a fail. With --break, 1 when the damaged
-# netlist is caught and 2 when the self-test itself goes wrong.
+# Usage: scripts/rtl_lockstep.sh [--break] [--part N]... [--cpus LIST] [NETLIST]
+# Exit status 0 on a pass and 1 on a fail. With --break, 1 when both damaged
+# netlists are caught and 2 when the self-test itself goes wrong. Each part
+# runs on its own core from LIST (0-11 unless given).
 
 set -u -o pipefail
 
@@ -23,14 +24,29 @@ fail() {
 # Options
 # ----------------------------------------------------------------------------
 
+parts=12
 netlist=""
+selected=()
+cpus=0-11
 while [ $# -gt 0 ]; do
     case $1 in
-        # Self-test: one gate in the packer's write data path takes another
-        # function. The damaged netlist must then fail the comparison.
+        # Self-test: two damaged copies of the netlist, each of which must
+        # fail. In the first, one gate in the packer's write data path takes
+        # another function and the comparison must see it. In the second,
+        # one staging register bit keeps its reset value and the register
+        # map checks on the netlist side must see it.
         --break)
             damage=1
             shift ;;
+        --part)
+            [[ ${2:-} =~ ^[0-9]+$ ]] && [ "$2" -lt $parts ] \
+                || fail "--part takes 0 to $((parts - 1))"
+            selected+=("$2")
+            shift 2 ;;
+        --cpus)
+            [ -n "${2:-}" ] || fail "--cpus takes a core list"
+            cpus=$2
+            shift 2 ;;
         -*)
             fail "unknown option $1" ;;
         *)
@@ -39,6 +55,16 @@ while [ $# -gt 0 ]; do
             shift ;;
     esac
 done
+
+[ ${#selected[@]} -gt 0 ] || selected=($(seq 0 $((parts - 1))))
+
+cores=()
+for range in ${cpus//,/ }; do
+    [[ $range =~ ^([0-9]+)(-([0-9]+))?$ ]] || fail "core list $cpus not understood"
+    cores+=($(seq "${BASH_REMATCH[1]}" "${BASH_REMATCH[3]:-${BASH_REMATCH[1]}}"))
+done
+[ ${#cores[@]} -ge ${#selected[@]} ] \
+    || fail "${#selected[@]} parts need as many cores, $cpus gives ${#cores[@]}"
 
 netlist=${netlist:-$root/build/flow/results/ihp-sg13g2/dve/base/1_2_yosys.v}
 [ -f "$netlist" ] || fail "netlist $netlist not found"
@@ -79,29 +105,20 @@ for file in tb/dve_lockstep_tb.sv tb/dve_tb_common.svh "${rtl[@]}"; do
 done
 
 work=build/lockstep/$([ $damage -eq 1 ] && echo break || echo base)
+[ ${#selected[@]} -eq $parts ] || work=$work-part$(IFS=-; echo "${selected[*]}")
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 echo "Netlist   $netlist"
 echo "Work      $work"
 
 # ----------------------------------------------------------------------------
-# Renamed netlist
-# ----------------------------------------------------------------------------
-
-# The netlist's top takes another name so that the RTL dve can stand beside it.
-perl -pe 's/^module dve\(/module dve_netlist(/' "$netlist" >"$work/dve_netlist.v" \
-    || fail "cannot copy the netlist"
-[ "$(grep -c '^module dve_netlist(' "$work/dve_netlist.v")" -eq 1 ] \
-    || fail "no top module dve in $netlist"
-
-# ----------------------------------------------------------------------------
-# Damaged copy
+# Damage for the self-test
 # ----------------------------------------------------------------------------
 
 # The gate that drives bit 0 of the packer's port data register takes the
 # dual function on the same pins. That register feeds A_DIN of both segment
 # buffers and, through them, dif_data.
-if [ $damage -eq 1 ]; then
+damage_packer() {
     perl -0777 -i -ne '
         my %dual = (nand2 => "nor2", nor2 => "nand2", and2 => "or2", or2 => "and2",
                     nand3 => "nor3", nor3 => "nand3", a21oi => "o21ai", o21ai => "a21oi");
@@ -115,23 +132,59 @@ if [ $damage -eq 1 ]; then
             or die "cannot swap gate $name\n";
         print STDERR "Damage    $name sg13g2_${function}_$drive made sg13g2_$dual{$function}_$drive\n";
         print;
-    ' "$work/dve_netlist.v" 2>"$work/damage.log"
+    ' "$1"
+}
+
+# Bit 5 of the CLASS_THRESHOLD_2 staging register takes its own output as
+# data, so it holds its reset value of 0. The read-back patterns of part 8
+# set it.
+damage_register() {
+    perl -0777 -i -ne '
+        my ($flop) = /(sg13g2_dfrbpq_\d \\u_apb\.staging_class_threshold_2\[5\]\S*\s+\(.*?\);)/s
+            or die "no flop for u_apb.staging_class_threshold_2[5]\n";
+        my ($output) = $flop =~ /\.Q\(([^)]*?)\s*\)/ or die "flop has no Q\n";
+        (my $damaged = $flop) =~ s/\.D\([^)]*\)/.D($output )/ or die "flop has no D\n";
+        s/\Q$flop\E/$damaged/ or die "cannot rewire the flop\n";
+        print STDERR "Damage    $output takes its own output as data\n";
+        print;
+    ' "$1"
+}
+
+# ----------------------------------------------------------------------------
+# Netlist copies
+# ----------------------------------------------------------------------------
+
+# The netlist's top takes another name so that the RTL dve can stand beside it.
+copies=(netlist)
+[ $damage -eq 1 ] && copies=(packer register)
+for copy in "${copies[@]}"; do
+    perl -pe 's/^module dve\(/module dve_netlist(/' "$netlist" >"$work/$copy.v" \
+        || fail "cannot copy the netlist"
+    [ "$(grep -c '^module dve_netlist(' "$work/$copy.v")" -eq 1 ] \
+        || fail "no top module dve in $netlist"
+    [ $damage -eq 1 ] || continue
+    damage_$copy "$work/$copy.v" 2>"$work/$copy-damage.log"
     status=$?
-    cat "$work/damage.log"
-    [ $status -eq 0 ] || fail "damaged copy not made"
-fi
+    cat "$work/$copy-damage.log"
+    [ $status -eq 0 ] || fail "damaged copy $copy not made"
+done
 
 # ----------------------------------------------------------------------------
 # Compile
 # ----------------------------------------------------------------------------
 
 start=$(date +%s)
-taskset -c 0-11 timeout 60 iverilog -g2012 -DFUNCTIONAL -I tb -s dve_lockstep_tb \
-    -o "$work/lockstep.vvp" \
-    tb/dve_lockstep_tb.sv "${rtl[@]}" "$work/dve_netlist.v" "${models[@]}" \
-    >"$work/compile.log" 2>&1
-status=$?
-[ $status -eq 0 ] || { grep -v 'sorry: ifnone' "$work/compile.log" | head -20; fail "compile failed (status $status)"; }
+for copy in "${copies[@]}"; do
+    taskset -c "$cpus" timeout 60 iverilog -g2012 -DFUNCTIONAL -I tb -s dve_lockstep_tb \
+        -o "$work/$copy.vvp" \
+        tb/dve_lockstep_tb.sv "${rtl[@]}" "$work/$copy.v" "${models[@]}" \
+        >"$work/$copy-compile.log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || {
+        grep -v 'sorry: ifnone' "$work/$copy-compile.log" | head -20
+        fail "compile of $copy failed (status $status)"
+    }
+done
 echo "Compile   $(( $(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------
@@ -143,22 +196,34 @@ echo "Compile   $(( $(date +%s) - start )) s"
 # cases and parts 6 to 11 the other runs of the main testbench, resets in
 # traffic among them. In one run Icarus would need about 35 minutes for the
 # gate netlist.
-parts=12
+simulate() {
+    local copy=$1
+    shift
+    local pids=()
+    local index=0
+    for part in "$@"; do
+        taskset -c ${cores[$index]} timeout 570 vvp -n "$work/$copy.vvp" +part=$part \
+            >"$work/$copy-part$part.log" 2>&1 &
+        pids+=($!)
+        index=$((index + 1))
+    done
+    statuses=()
+    for pid in "${pids[@]}"; do
+        wait $pid
+        statuses+=($?)
+    done
+}
+
 start=$(date +%s)
-pids=()
-for part in $(seq 0 $((parts - 1))); do
-    taskset -c $part timeout 570 vvp -n "$work/lockstep.vvp" +part=$part \
-        >"$work/part$part.log" 2>&1 &
-    pids+=($!)
-done
+simulate "${copies[0]}" "${selected[@]}"
 
 compared=0
 mismatched=0
 broken=""
-for part in $(seq 0 $((parts - 1))); do
-    wait ${pids[$part]}
-    status=$?
-    log=$work/part$part.log
+for index in "${!selected[@]}"; do
+    part=${selected[$index]}
+    status=${statuses[$index]}
+    log=$work/${copies[0]}-part$part.log
     grep -E "^(MISMATCH|BENCH|part )" "$log"
     cycles=$(sed -n "s/^part $part: .* \([0-9][0-9]*\) cycles compared.*/\1/p" "$log")
     compared=$((compared + ${cycles:-0}))
@@ -172,13 +237,22 @@ done
 echo "Simulate  $(( $(date +%s) - start )) s, $compared cycles compared"
 
 if [ $damage -eq 1 ]; then
-    if [ $mismatched -gt 0 ]; then
-        echo "Self-test: the damaged netlist mismatched in $mismatched of $parts parts"
-        echo "LOCKSTEP FAIL"
-        exit 1
-    fi
-    echo "Self-test broken: the damaged netlist was not caught ($broken )"
-    exit 2
+    [ $mismatched -gt 0 ] || {
+        echo "Self-test broken: the damaged packer was not caught ($broken )"
+        exit 2
+    }
+    echo "Self-test: the damaged packer mismatched in $mismatched of ${#selected[@]} parts"
+
+    simulate register 8
+    log=$work/register-part8.log
+    grep -E "^(MISMATCH|BENCH|part )" "$log"
+    grep -q "^BENCH ERROR netlist register " "$log" || {
+        echo "Self-test broken: the damaged register bit was not caught by the register map checks"
+        exit 2
+    }
+    echo "Self-test: the damaged register bit failed the register map checks in part 8"
+    echo "LOCKSTEP FAIL"
+    exit 1
 fi
 
 [ -z "$broken" ] || fail "${broken%;}, see $work"

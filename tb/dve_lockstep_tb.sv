@@ -355,9 +355,11 @@ module dve_lockstep_tb;
   // APB master
   // ===========================================================================
 
+  // The netlist must complete on the same pclk edge as the RTL, because
+  // its apb_rdata and apb_slverr are taken there.
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] write_data, output logic [31:0] read_data,
-                              output bit error);
+                              output bit error, input bit strict = 1'b1);
     int waits;
 
     @(negedge pclk);
@@ -374,17 +376,29 @@ module dve_lockstep_tb;
       @(posedge pclk);
       if (rtl_apb_ready === 1'b1)
         break;
+      if (gates_apb_ready !== 1'b0)
+        fail($sformatf("APB access to 0x%03h: netlist apb_ready %b before the RTL's",
+                       address, gates_apb_ready));
       waits++;
       if (waits > APB_WAIT_LIMIT)
         fail($sformatf("APB access to 0x%03h never completed", address));
     end
-    read_data = rtl_apb_rdata;
-    error     = rtl_apb_slverr;
+    if (gates_apb_ready !== 1'b1)
+      fail($sformatf("APB access to 0x%03h: netlist apb_ready %b when the RTL completes",
+                     address, gates_apb_ready));
+    read_data      = rtl_apb_rdata;
+    error          = rtl_apb_slverr;
+    netlist_rdata  = gates_apb_rdata;
+    netlist_slverr = gates_apb_slverr;
 
     @(negedge pclk);
     apb_sel    <= 1'b0;
     apb_enable <= 1'b0;
     apb_write  <= 1'b0;
+
+    if (strict && waits != 1)
+      fail($sformatf("APB %s of 0x%03h took %0d wait states", write ? "write" : "read",
+                     address, waits));
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
@@ -392,6 +406,9 @@ module dve_lockstep_tb;
     read_register(address, data);
     if (data !== expected)
       fail($sformatf("register 0x%03h reads %08h, expected %08h", address, data, expected));
+    if (netlist_rdata !== expected)
+      fail($sformatf("netlist register 0x%03h reads %08h, expected %08h", address,
+                     netlist_rdata, expected));
   endtask
 
   task automatic commit(input settings_t settings);
@@ -409,9 +426,12 @@ module dve_lockstep_tb;
     expect_register(REG_DROPPED,    dropped);
     expect_register(REG_OVERFLOWED, overflowed);
     read_register(REG_STATUS, status);
-    if (status[31:1] != {29'h0, overflowed != 0, dropped != 0})
+    if (status[31:1] !== {29'h0, overflowed != 0, dropped != 0})
       fail($sformatf("STATUS reads %08h after %0d dropped and %0d overflowed segments",
                      status, dropped, overflowed));
+    if (netlist_rdata[31:1] !== {29'h0, overflowed != 0, dropped != 0})
+      fail($sformatf("netlist STATUS reads %08h after %0d dropped and %0d overflowed segments",
+                     netlist_rdata, dropped, overflowed));
   endtask
 
   // Every register in turn, then two offsets that complete with an error.
@@ -423,17 +443,12 @@ module dve_lockstep_tb;
 
   task automatic read_every_register();
     logic [31:0] data;
-    bit          error;
     for (int i = 0; i < 12; i++)
       read_register(register_order[i], data);
     read_register(REG_PARAMETERS, data);
     read_register(REG_ID, data);
-    apb_transfer(1'b0, 12'h030, '0, data, error);
-    if (!error)
-      fail("APB read of 0x030: no apb_slverr");
-    apb_transfer(1'b1, REG_ID, 32'hFFFF_FFFF, data, error);
-    if (!error)
-      fail("APB write of ID: no apb_slverr");
+    read_register_expect(12'h030, data, 1'b1);
+    write_register_expect(REG_ID, 32'hFFFF_FFFF, 1'b1);
     register_reads++;
   endtask
 
@@ -523,6 +538,9 @@ module dve_lockstep_tb;
     read_register(REG_STATUS, status);
     if (status !== STATUS_FRAMING)
       fail($sformatf("STATUS reads %08h after writing 1 to OVERFLOW alone", status));
+    if (netlist_rdata !== STATUS_FRAMING)
+      fail($sformatf("netlist STATUS reads %08h after writing 1 to OVERFLOW alone",
+                     netlist_rdata));
     write_register(REG_STATUS, STATUS_FRAMING);
     expect_register(REG_STATUS, 32'h0);
     expect_register(REG_DROPPED, 32'd5);
@@ -553,6 +571,7 @@ module dve_lockstep_tb;
   task automatic run_commits();
     int first;
 
+    check_register_map();
     commit_back_to_back();
 
     phase = "commit of the defaults";
@@ -651,9 +670,12 @@ module dve_lockstep_tb;
     offer_access_in_apb_reset();
 
     // access in the first cycle after the reset ends
-    apb_transfer(1'b0, REG_CLASS_1, '0, data, error);
+    apb_transfer(1'b0, REG_CLASS_1, '0, data, error, 1'b0);
     if (error || data !== 32'd256)
       fail($sformatf("first read after APB reset: %08h, apb_slverr %0d", data, error));
+    if (netlist_slverr !== 1'b0 || netlist_rdata !== 32'd256)
+      fail($sformatf("first read after APB reset: netlist %08h, apb_slverr %b",
+                     netlist_rdata, netlist_slverr));
     finish_apb_reset();
   endtask
 
@@ -774,6 +796,7 @@ module dve_lockstep_tb;
     void'($value$plusargs("part=%d", part));
     if (part < 0 || part >= PARTS)
       fail($sformatf("no part %0d", part));
+    netlist_checked = 1'b1;
     power_on();
 
     case (part)

@@ -426,22 +426,8 @@ module dve_tb;
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] data;
     read_register(address, data);
-    if (data != expected)
+    if (data !== expected)
       fail($sformatf("register 0x%03h reads %08h, expected %08h", address, data, expected));
-  endtask
-
-  task automatic expect_error(input logic [11:0] address);
-    logic [31:0] data;
-    bit          error;
-    apb_transfer(1'b0, address, '0, data, error, 1'b1);
-    if (!error)
-      fail($sformatf("APB read of 0x%03h: no apb_slverr", address));
-    write_register_expect(address, 32'hFFFF_FFFF, 1'b1);
-  endtask
-
-  task automatic expect_write_error(input logic [11:0] address, input logic [31:0] value);
-    write_register_expect(address, ~value, 1'b1);
-    expect_register(address, value);
   endtask
 
   task automatic commit(input settings_t settings);
@@ -763,54 +749,11 @@ module dve_tb;
   endtask
 
   task automatic run_commits();
-    logic [31:0] data;
-    int          first;
+    int first;
 
     watchdog_limit = 45000;
     power_on();
-    phase = "identity";
-    expect_register(REG_ID, ID_VALUE);
-    read_parameters();
-    wait_not_busy();
-
-    phase = "reset values";
-    expect_staging(DEFAULTS);
-    expect_register(REG_COMMIT, 32'h0);
-    expect_register(REG_STATUS, 32'h0);
-    expect_register(REG_CODED, 32'h0);
-    expect_register(REG_DROPPED, 32'h0);
-    expect_register(REG_OVERFLOWED, 32'h0);
-
-    phase = "staging read-back";
-    write_staging('{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    expect_staging('{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    write_staging('{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A});
-    expect_staging('{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A});
-    write_staging('{32'h1, 32'h0001, 32'h0020, 32'h0300, 32'h4000});
-    expect_staging('{32'h1, 32'h0001, 32'h0020, 32'h0300, 32'h4000});
-    write_staging('0);
-    expect_staging('0);
-
-    phase = "read-only and unmapped offsets";
-    expect_write_error(REG_ID, ID_VALUE);
-    expect_write_error(REG_CODED, 32'h0);
-    expect_write_error(REG_DROPPED, 32'h0);
-    expect_write_error(REG_OVERFLOWED, 32'h0);
-    expect_write_error(REG_PARAMETERS, {22'h0, 5'(passes), 5'(lanes)});
-    expect_error(12'h030);
-    expect_error(12'h0FC);
-    expect_error(12'h404);
-    expect_error(12'h800);
-    expect_error(12'hFFC);
-    expect_error(12'h005);
-    expect_staging('0);
-    expect_register(REG_CODED, 32'h0);
-
-    phase = "writes that do not commit";
-    write_register(REG_COMMIT, 32'hFFFF_FFFE);
-    write_register(REG_STATUS, 32'hFFFF_FFFF);
-    expect_register(REG_STATUS, 32'h0);
-    expect_register(REG_COMMIT, 32'h0);
+    check_register_map();
 
     commit_back_to_back();
 

@@ -119,6 +119,20 @@ endtask
 // Register access
 // =============================================================================
 
+// The lockstep bench sets netlist_checked and its apb_transfer leaves the
+// netlist's apb_rdata and apb_slverr here, so that the checks below hold on
+// the netlist as well as on the design that apb_transfer reports.
+bit          netlist_checked = 1'b0;
+logic [31:0] netlist_rdata   = '0;
+logic        netlist_slverr  = 1'b0;
+
+task automatic expect_netlist_slverr(input bit write, input logic [11:0] address,
+                                     input bit error_expected);
+  if (netlist_checked && netlist_slverr !== error_expected)
+    fail($sformatf("APB %s of 0x%03h: netlist apb_slverr %b", write ? "write" : "read",
+                   address, netlist_slverr));
+endtask
+
 task automatic write_register_expect(input logic [11:0] address, input logic [31:0] data,
                                      input bit error_expected);
   logic [31:0] unused;
@@ -126,17 +140,24 @@ task automatic write_register_expect(input logic [11:0] address, input logic [31
   apb_transfer(1'b1, address, data, unused, error);
   if (error != error_expected)
     fail($sformatf("APB write of 0x%03h: apb_slverr %0d", address, error));
+  expect_netlist_slverr(1'b1, address, error_expected);
 endtask
 
 task automatic write_register(input logic [11:0] address, input logic [31:0] data);
   write_register_expect(address, data, 1'b0);
 endtask
 
-task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+task automatic read_register_expect(input logic [11:0] address, output logic [31:0] data,
+                                    input bit error_expected);
   bit error;
   apb_transfer(1'b0, address, '0, data, error);
-  if (error)
-    fail($sformatf("APB read of 0x%03h: apb_slverr", address));
+  if (error != error_expected)
+    fail($sformatf("APB read of 0x%03h: %s", address, error ? "apb_slverr" : "no apb_slverr"));
+  expect_netlist_slverr(1'b0, address, error_expected);
+endtask
+
+task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+  read_register_expect(address, data, 1'b0);
 endtask
 
 task automatic write_staging(input settings_t settings);
@@ -161,6 +182,18 @@ task automatic expect_commit_refused();
   apb_transfer(1'b1, REG_COMMIT, 32'h1, unused, error);
   if (!error)
     fail("second commit while BUSY: no apb_slverr");
+  expect_netlist_slverr(1'b1, REG_COMMIT, 1'b1);
+endtask
+
+task automatic expect_read_only(input logic [11:0] address, input logic [31:0] value);
+  write_register_expect(address, ~value, 1'b1);
+  expect_register(address, value);
+endtask
+
+task automatic expect_unmapped(input logic [11:0] address);
+  logic [31:0] unused;
+  read_register_expect(address, unused, 1'b1);
+  write_register_expect(address, 32'hFFFF_FFFF, 1'b1);
 endtask
 
 task automatic wait_not_busy();
@@ -176,6 +209,63 @@ endtask
 // =============================================================================
 // Run steps
 // =============================================================================
+
+// Register map from power-on to the first commit. The staging registers
+// are left at zero and nothing is committed.
+task automatic check_register_map();
+  logic [31:0] parameters;
+  int          lane_count;
+  int          pass_count;
+
+  phase = "identity";
+  expect_register(REG_ID, ID_VALUE);
+  read_register(REG_PARAMETERS, parameters);
+  lane_count = int'(parameters[4:0]);
+  pass_count = int'(parameters[9:5]);
+  if (lane_count == 0 || pass_count != (16 + lane_count - 1) / lane_count
+      || parameters[31:10] != 0)
+    fail($sformatf("PARAMETERS reads %08h", parameters));
+  wait_not_busy();
+
+  phase = "reset values";
+  expect_staging(DEFAULTS);
+  expect_register(REG_COMMIT, 32'h0);
+  expect_register(REG_STATUS, 32'h0);
+  expect_register(REG_CODED, 32'h0);
+  expect_register(REG_DROPPED, 32'h0);
+  expect_register(REG_OVERFLOWED, 32'h0);
+
+  phase = "staging read-back";
+  write_staging('{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+  expect_staging('{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+  write_staging('{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A});
+  expect_staging('{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hA5A5_5A5A});
+  write_staging('{32'h1, 32'h0001, 32'h0020, 32'h0300, 32'h4000});
+  expect_staging('{32'h1, 32'h0001, 32'h0020, 32'h0300, 32'h4000});
+  write_staging('0);
+  expect_staging('0);
+
+  phase = "read-only and unmapped offsets";
+  expect_read_only(REG_ID, ID_VALUE);
+  expect_read_only(REG_CODED, 32'h0);
+  expect_read_only(REG_DROPPED, 32'h0);
+  expect_read_only(REG_OVERFLOWED, 32'h0);
+  expect_read_only(REG_PARAMETERS, parameters);
+  expect_unmapped(12'h030);
+  expect_unmapped(12'h0FC);
+  expect_unmapped(12'h404);
+  expect_unmapped(12'h800);
+  expect_unmapped(12'hFFC);
+  expect_unmapped(12'h005);
+  expect_staging('0);
+  expect_register(REG_CODED, 32'h0);
+
+  phase = "writes that do not commit";
+  write_register(REG_COMMIT, 32'hFFFF_FFFE);
+  write_register(REG_STATUS, 32'hFFFF_FFFF);
+  expect_register(REG_STATUS, 32'h0);
+  expect_register(REG_COMMIT, 32'h0);
+endtask
 
 task automatic send_flat_first();
   phase = "flat segment first after reset";
