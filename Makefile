@@ -115,7 +115,7 @@ bitcount-report:
 	DVE_DB=$(ECO)/6_final.odb DVE_SPEF=$(SIGNOFF_SPEF) \
 	  DVE_REPORT=build/bitcount_report.txt $(OPENROAD) scripts/bitcount_report.tcl
 
-# RTL and synthesized netlist side by side; the damaged copy must fail.
+# RTL and synthesized netlist side by side; both damaged copies must fail.
 rtl-lockstep:
 	scripts/rtl_lockstep.sh
 
@@ -128,4 +128,38 @@ signoff: eco
 	signoff run signoff/dve.toml -j $(SIGNOFF_CORES) --record
 	scripts/scan_shift_sim.sh $(ECO)/6_final.odb
 	bash tests/run_xcheck.sh
-	$(MAKE) clock-report bitcount-report rtl-lockstep
+	$(MAKE) check-floorplan clock-report bitcount-report rtl-lockstep views views-check
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+VIEWS              ?= build/views
+SIGNOFF_PARASITICS ?= build/signoff/dve/parasitics
+
+VIEW_FILES = dve.gds dve.lef dve.v dve_pwr.v dve_slow.lib dve_fast.lib \
+             dve_slow.spef dve_fast.spef dve_func.sdc dve_shift.sdc model_table.txt
+VIEW_ENV   = DVE_DB=$(ECO)/6_final.odb DVE_VIEWS=$(VIEWS) \
+             DVE_PARASITICS=$(SIGNOFF_PARASITICS)
+
+.PHONY: views views-check views-check-bad
+
+views:
+	mkdir -p $(VIEWS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	cp $(ECO)/6_final.gds $(VIEWS)/dve.gds
+	cp $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/dve_slow.spef
+	cp $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/dve_fast.spef
+	$(VIEW_ENV) DVE_VIEW=layout $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=sdc DVE_MODE=func $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=sdc DVE_MODE=shift $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_CORNER=slow $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_CORNER=fast $(OPENROAD) flow/views.tcl
+
+views-check:
+	$(VIEW_ENV) FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) scripts/check_views.sh
+
+# A copy of the abstract without one pin must fail the check.
+views-check-bad:
+	$(VIEW_ENV) FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) scripts/check_views.sh --break; \
+	  test $$? -eq 1
