@@ -165,11 +165,13 @@ Offset  Name                 Access   Reset       Content
 0x020   SEGMENTS_CODED       RO       0x00000000  segments sent
 0x024   SEGMENTS_DROPPED     RO       0x00000000  segments discarded by framing
 0x028   SEGMENTS_OVERFLOWED  RO       0x00000000  segments coded with dropped bits
-0x02C   PARAMETERS           RO       0x00000048  build parameters (at 8 lanes)
+0x02C   PARAMETERS           RO       0x00000030  build parameters
 ======  ===================  =======  ==========  =================================
 
-The fields of the registers are given in the next table. The thresholds are
-used as the Turnstone-DVE specification, sections 4.3 and 5, define.
+PARAMETERS holds the parameters the block is built with. At ``LANES`` = 16
+it reads 0x00000030, with 16 in bits 4:0 and P = 1 in bits 9:5. The
+thresholds are used as the Turnstone-DVE specification, sections 4.3 and 5,
+define. The fields of the registers are given in the next table.
 
 ===================  =====  ===============  =======  ==========================================
 Register             Bits   Field            Access   Meaning
@@ -187,8 +189,8 @@ STATUS               2      ``OVERFLOW``     W1C      a segment did not fit at Q
 SEGMENTS_CODED       15:0   value            RO       wraps from 65,535 to 0
 SEGMENTS_DROPPED     15:0   value            RO       wraps from 65,535 to 0
 SEGMENTS_OVERFLOWED  15:0   value            RO       wraps from 65,535 to 0
-PARAMETERS           4:0    ``LANES``        RO       number of trial lanes
-PARAMETERS           9:5    ``P``            RO       P = ceil(16 / ``LANES``)
+PARAMETERS           4:0    ``LANES``        RO       number of trial lanes, 16 as built
+PARAMETERS           9:5    ``P``            RO       P = ceil(16 / ``LANES``), 1 as built
 ===================  =====  ===============  =======  ==========================================
 
 6.2 Access Rules
@@ -505,6 +507,9 @@ drives a load of 20 fF.
 
 11 Integration Notes
 ====================
+
+The Turnstone-DVE Integration Notes give the views, the pin map, the clock
+figures and the supply budget of the built block.
 
 The formatter must be reset with ``rst_n``. A payload cut by a core reset
 cannot be finished, and a formatter that kept running would join its first

@@ -202,7 +202,7 @@ For every row y and frequency u::
 
    R[y][u] = (sum over x = 0..7 of K8[u][x] * f[y][x] + 2048) >> 12
 
-K8 is listed in the tables (section 15). ``K8[u][x] = round(4096 * c(u)/2 *
+K8 is listed in the tables (section 16). ``K8[u][x] = round(4096 * c(u)/2 *
 cos((2x+1) u pi / 16))`` with c(0) = 1/sqrt(2) and c(u) = 1 otherwise. R
 lies within -362 to 361.
 
@@ -230,7 +230,7 @@ The DC coefficient is kept as ``DC = (F[0][0] + 2) >> 2``, which lies within
 
    A[v][u] = (F[v][u] * W[v][u] + 2048) >> 12
 
-with W88 in mode 0 and W248 in mode 1 (section 15). The weights are
+with W88 in mode 0 and W248 in mode 1 (section 16). The weights are
 ``round(4096 * w(u) * w(v) / 2)`` in mode 0 and ``round(4096 * w(u) *
 w(2 (v mod 4)) / 2)`` in mode 1, with the DV weights w(0) = 1, w(1) = CS4 /
 (4 CS7 CS2), w(2) = CS4 / (2 CS6), w(3) = 1 / (2 CS5), w(4) = 7/8, w(5) =
@@ -246,7 +246,7 @@ Position 0 of the scan is the DC coefficient. Positions 1 to 63 follow the
 zigzag order in mode 0. In mode 1 they follow the same zigzag over the
 interleaved row index v' = 2 (v mod 4) + (v div 4), so that the sum and
 difference coefficients of one vertical frequency are neighbours. Both
-orders are listed in section 15.
+orders are listed in section 16.
 
 4.8 Coefficient Buffer Format
 -----------------------------
@@ -297,7 +297,7 @@ scan position i (1 to 63) of a block of class c is coded with the amplitude::
 and the sign of A. ``OFFSET`` = {6, 3, 0, 1} for classes 0 to 3. The area
 is 0 for positions 1 to 5, 1 for 6 to 20, 2 for 21 to 42 and 3 for 43 to 63.
 ``QUANT_SHIFT`` is typed in from IEC 61834-2 (the quantization step table)
-and listed in section 15. The DC coefficient is not quantized.
+and listed in section 16. The DC coefficient is not quantized.
 
 6.2 Codes
 ---------
@@ -316,7 +316,7 @@ of a zero run (0 to 62 zeros before a non-zero amplitude) and an amplitude
 The sign bit is 1 for a negative coefficient. Zeros after the last non-zero
 amplitude are not coded. Every block ends with the end-of-block code
 ``0110``. The code tables are typed in from IEC 61834-2 (the variable length
-code table) and listed in section 15. Codes are written most significant bit
+code table) and listed in section 16. Codes are written most significant bit
 first. A pair takes 3 to 29 bits.
 
 6.3 Code Length
@@ -634,7 +634,457 @@ modelled as ``sg13g2_buf_2`` and every output load as 20 fF.
      - south
      - 10 ns in ``shift``, at most 40% of the period in ``func``
 
-15 Tables
+15 Physical Design
+==================
+
+15.1 Outline
+------------
+
+The block is built with ``LANES`` = 16, so the trial takes one pass
+(P = 1). The core is sized for 53% utilization after scan replacement and
+before placement, at an aspect ratio of 1.6. Utilization counts the
+standard cells and the six SRAMs at their outlines, as the flow and the
+floorplan check count them. The halos around the SRAMs are taken from the
+rows instead (section 15.3).
+
+The table below derives the outline from the netlist for which it was set
+(run record 003, First Placement and Core Size) and gives the same figures
+for run 008.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Sizing netlist
+     - Run 008
+   * - Standard cells before scan
+     -
+     - 554,622 um2
+   * - Standard cells after scan
+     - 641,673 um2
+     - 642,497 um2 (36,421 cells, 6,054 scan flops)
+   * - SRAMs at their outlines
+     - 558,622 um2
+     - 558,622 um2
+   * - Cells and SRAMs
+     - 1,200,295 um2
+     - 1,201,119 um2
+   * - Core area at 53%
+     - 1,200,295 / 0.53 = 2,264,708 um2
+     -
+   * - Core at aspect 1.6
+     - 1,903.56 x 1,189.73 um
+     -
+   * - Core on the site and row grid
+     - 3,966 sites x 315 rows, 1,903.68 x 1,190.70 um (2,266,712 um2)
+     - same
+   * - Utilization
+     - 52.95%
+     - 52.99%
+   * - Die
+     - 1,913.28 x 1,198.26 um (2,292,607 um2)
+     - same
+
+The width is rounded up to whole sites of 0.48 um (3,965.75 to 3,966) and
+the height to whole rows of 3.78 um (314.74 to 315), so the utilization
+stays below 53% and the aspect ratio becomes 1.599. The die adds ten sites
+(4.80 um) at the west and east and one row (3.78 um) at the south and
+north, so the core corner lies on the site and row grid counted from the
+die origin. That gives 1,903.68 + 2 x 4.80 = 1,913.28 um by 1,190.70 + 2 x
+3.78 = 1,198.26 um. After the clock tree, hold repair, routing and the ECO,
+run 008 holds 1,338,491 um2 of cells and SRAMs, 59.0% of the core.
+
+15.2 Macro Placement
+--------------------
+
+The SRAMs stand in the order of the data flow, from west to east: the
+input buffers, the coefficient buffers and the segment buffers. Copy 0 (A)
+of each pair is placed along the north edge of the core in orientation R0,
+and copy 1 (B) along the south edge mirrored (MX). The pin edge of every
+macro therefore faces the logic band between the two rows. The input
+buffers are flush with the west edge of the core, the segment buffers with
+the east edge, and every macro is fixed.
+
+The SRAM placement of run 008 is given below.
+
+.. list-table:: SRAM placement
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orientation
+     - Lower left (um)
+   * - ``u_in_buf0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R0
+     - 4.80, 1,003.14
+   * - ``u_in_buf1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - MX
+     - 4.80, 3.78
+   * - ``u_coef_buf0.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - R0
+     - 557.76, 1,003.14
+   * - ``u_coef_buf1.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - MX
+     - 557.76, 3.78
+   * - ``u_seg_buf0.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - R0
+     - 1,491.84, 1,075.70
+   * - ``u_seg_buf1.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - MX
+     - 1,491.84, 3.78
+
+The three macros of a row leave 1,903.68 - 416.64 - 784.48 - 416.64 =
+285.92 um for two channels. The channel east of the south coefficient
+buffer is the pin window of the south edge. It is given at most 150 um,
+and the west channel keeps at least 40 um. With the coefficient buffers
+rounded up to a site, the window is 149.60 um and the west channel
+136.32 um. The logic band is 808.02 um high between the input and
+coefficient buffers and 953.14 um between the segment buffers.
+
+The channels are listed below.
+
+.. list-table:: Channels between the SRAMs
+   :header-rows: 1
+
+   * - Channel
+     - Between
+     - Width
+   * - West, north and south rows
+     - input and coefficient buffers
+     - 136.32 um
+   * - East, north row
+     - coefficient and segment buffers
+     - 149.60 um
+   * - East, south row (pin window)
+     - coefficient and segment buffers
+     - 149.60 um
+
+Soft placement blockages fill the four channels, so that global placement
+leaves their mouths free for routing. Repair and clock buffers may still be
+placed there.
+
+15.3 Halos and Row Cuts
+-----------------------
+
+The rows are cut around every SRAM with a halo of 2 um at the sides and
+2.5 um above and below. Each SRAM carries an NWell strip along its pin
+edge that reaches 0.225 um beyond its outline, and the NWell of a standard
+cell reaches 0.39 um beyond its row. The kit's rule NW.b1 keeps NWells of
+different nets 1.8 um apart, so a row may end no nearer than 0.225 + 1.8 +
+0.39 = 2.415 um to the top or bottom edge of a macro. The stock halo of
+2 um left a row 2.18 um under ``u_seg_buf0`` in run 007, which broke
+NW.b1. At the sides the 2 um halo is kept, and a cell's NWell then ends at
+least 2.16 um from the macro.
+
+Rows lie on a 3.78 um grid, so the nearest rows end 5.22 um from the input
+and coefficient buffers and 5.96 um from the segment buffers, on the pin
+edge of each. At the sides the nearest rows end 2.24 um from the
+coefficient buffers and 2.40 um from the others. The cuts turn 315 rows
+into 419 and leave 929,904 of 1,249,290 sites. The 319,386 sites removed
+(579,494 um2) exceed the SRAM outlines by 20,872 um2. The standard cells of
+run 008 fill 38.1% of the remaining 1,687,218 um2 of rows at the floorplan
+and 46.2% after the ECO. The floorplan check fails on any row within
+2.415 um of the top or bottom edge of a macro.
+
+15.4 Pin Windows
+----------------
+
+Signal pins sit on three edges, each group centred in its gap between the
+macro rows and placed on the tracks of its layer. The north edge carries
+only the supply stripes (section 15.5). Every pin is 1.0 um deep from the
+die edge and 0.2 um wide.
+
+The pin windows are given below.
+
+.. list-table:: Pin windows
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Window (um)
+     - Pitch
+     - Pins (um)
+   * - West
+     - ``mb_``, 35 pins
+     - Metal3
+     - y = 195.12 to 1,003.14, between the two input buffers
+     - about 8 um
+     - y = 463.26 to 735.42
+   * - East
+     - ``dif_``, 35 pins
+     - Metal3
+     - y = 122.56 to 1,075.70, between the two segment buffers
+     - about 8 um
+     - y = 463.26 to 735.42
+   * - South
+     - ``apb_``, clocks, resets, test and scan, 119 pins
+     - Metal2
+     - x = 1,347.24 to 1,486.84, the pin window less 5 um at each end
+     - 0.96 um
+     - x = 1,360.32 to 1,473.60
+
+The south pitch follows from the window. Its 139.60 um over 120 gaps give
+1.16 um, rounded down to whole Metal2 tracks of 0.48 um. The west and east
+groups take the largest pitch of 8 um, which the 0.42 um Metal3 tracks
+turn into steps of 7.98 and 8.40 um. The ``clk`` pin lies at x = 1,440.00
+um, below the start of the clock trunk.
+
+15.5 Power Grid
+---------------
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. The SRAM
+supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to
+``VSS``.
+
+The grid is built from the three layers in the table below.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Grid
+     - Width
+     - Pitch
+     - Connects
+   * - Metal1
+     - rails along the rows, ``VDD`` and ``VSS`` alternating
+     - 0.44 um
+     - 3.78 um (one row)
+     - standard cells
+   * - Metal5
+     - horizontal stripes over each SRAM, ``VDD`` and ``VSS`` 2.0 um apart
+     - 2.0 um
+     - 16.0 um per net, offset 4.0 um
+     - the upright Metal4 supply pins of the SRAM
+   * - TopMetal1
+     - vertical stripes over the whole die, ``VDD`` and ``VSS`` alternating
+       every 37.8 um
+     - 2.20 um
+     - 75.6 um per net
+     - the Metal1 rails and the Metal5 stripes
+
+Some ``VDD!`` pins end within 38.8 um of the lower edge of an SRAM. The
+first Metal5 pitch falls inside that band, and the last inside the same
+band at the upper edge, so every pin is crossed in either orientation.
+The 26 ``VSS`` stripes of TopMetal1 stand at x = 18.4 to 1,908.4 um and the
+25 ``VDD`` stripes at x = 56.2 to 1,870.6 um (centres), over the full
+height of the die. They are the block's supply pins. TopMetal2 is left to
+the chip.
+
+The grid is judged by its static drop, at most 3% of each rail, which is
+36 mV at 1.2 V. Run 008 draws 42.8 mW in the workload at the typical
+corner (7.4 mW of it in the SRAMs), 35.7 mA per rail. A ``VDD`` stripe
+serves 75.6 um of the core width and carries 35.7 x 75.6 / 1,903.68 =
+1.42 mA. The kit gives TopMetal1 a sheet resistance of 0.021 ohm per
+square (the kit's technology LEF), so a stripe of 2.20 um over the die
+height of 1,198.26 um has 0.021 x 1,198.26 / 2.20 = 11.4 ohm. Under a load
+spread evenly along its length, a stripe fed at both ends drops I R / 8 =
+2.0 mV at its middle, and a stripe fed at one end drops I R / 2 = 8.1 mV.
+The Metal1 rails between two stripes add about 0.015 mV (0.31 ohm per um
+of rail and 0.066 uA per um of load).
+
+The estimate and the measurement are compared with the limit below.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - Case
+     - Drop
+     - Share of 1.2 V
+   * - Stripe fed at both ends, estimate
+     - 2.0 mV
+     - 0.17%
+   * - Stripe fed at one end, estimate
+     - 8.1 mV
+     - 0.68%
+   * - Every stripe fed along its length, run 008 after the ECO, ``VDD`` and
+       ``VSS``
+     - 0.84 mV and 0.83 mV
+     - 0.07%
+   * - Limit
+     - 36 mV
+     - 3%
+
+Fed at both ends, the stripe drop grows with the ratio of pitch to width
+and would reach the limit at a ratio of 610 (152 fed at one end). The grid
+uses 75.6 / 2.20 = 34.4, so it leaves most of the 3% to the chip whichever
+way the chip feeds it. The measured figure feeds every stripe along its
+full length, so the stripe resistance drops out
+and what remains lies in the rails, the via stacks and the SRAM grid. A
+stripe carries 1.4 mA, far below the 33 mA that the kit's average current
+density of 15 mA per um allows on 2.20 um of TopMetal1.
+
+15.6 Clock Tree
+---------------
+
+A trunk of ``sg13g2_buf_16`` runs from the ``clk`` pin north up the pin
+window to the middle of the logic band, then west along the band to the
+core's centre line. It rises 595.35 um to y = 599.13 um and runs 483.36 um
+to x = 956.64 um, 1,079 um in all. A buffer stands at the pin and then at
+equal steps near 300 um, so round(1,079 / 300) = 4 steps of 270 um give
+five buffers. The trunk nets are routed at double width and double spacing
+on Metal2 to Metal5. Below the trunk the tree builder makes clusters of 8
+sinks within 150 um and places buffers at most 300 um apart, all of them
+``sg13g2_buf_16``.
+
+Three steps around the tree builder keep the insertion delay and skew
+down:
+
+* Before the tree is built, every clock gate (``sg13g2_slgcp_1``) that
+  clocks more than 32 pins is copied, and its pins are shared out by
+  location. Every gate then moves to the middle of its own pins. In run
+  008, 34 gates were copied, giving 220 gates in all.
+* The SRAM clock pins are taken off the net before the tree is built,
+  because the tree builder would balance them as macros and clock them far
+  earlier. Afterwards each gets a copy of the leaf buffer that clocks the
+  macro's read registers, on the same parent net, placed just outside the
+  macro's pin edge.
+* The delay chain that the tree builder puts ahead of the ungated flops is
+  shortened while the latest arrival falls and the skew stays under
+  0.5 ns. Any clock buffer left over a fanout of 8 is split on its own
+  input net.
+
+The insertion delay is the latest ``clk`` arrival at any flip-flop or SRAM
+clock pin at the slow corner, each taken as the midpoint of its early and
+late arrival from the port with its modelled driver. The skew is the spread
+of those arrivals. A ``sg13g2_buf_16`` stage costs 0.11 to 0.19 ns at the
+slow corner and a clock gate about 0.22 ns. The latest sink of run 008, a
+gated register of the transform, passes the port (0.04 ns), five trunk
+buffers (0.63 ns), four tree levels (0.59 ns), two delay buffers and a leaf
+(0.45 ns), a clock gate (0.22 ns) and two levels under the gate (0.28 ns).
+That is 2.20 ns late with the 5% derate and 2.094 ns at the midpoint. The
+limit of 2.7 ns leaves 0.61 ns, about four buffer stages. The earliest sink
+is a read register of ``u_coef_buf1`` at 1.764 ns, on the ungated tree
+whose delay chain was shortened, so the skew is 0.329 ns against the limit
+of 0.6 ns (6.9% of the period).
+
+The clock figures of run 008 after the ECO are given below, on sign-off's
+slow and fast extractions. The limits apply to ``clk`` at the slow corner.
+
+.. list-table:: Clock tree of run 008 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``clk`` slow
+     - ``clk`` fast
+     - ``pclk`` slow
+     - ``pclk`` fast
+   * - Sinks
+     -
+     - 5,842
+     - 5,842
+     - 224
+     - 224
+   * - Insertion delay
+     - 2.7
+     - 2.094
+     - 0.938
+     - 1.068
+     - 0.458
+   * - Earliest arrival
+     -
+     - 1.764
+     - 0.790
+     - 1.016
+     - 0.431
+   * - Mean arrival
+     -
+     - 1.953
+     - 0.865
+     - 1.047
+     - 0.446
+   * - Skew
+     - 0.6
+     - 0.329
+     - 0.148
+     - 0.052
+     - 0.027
+
+15.7 Routing Layers
+-------------------
+
+The use of each metal layer is given below.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - cell pins and the supply rails
+   * - Metal2 to Metal5
+     - signals and clocks, the south pins on Metal2 and the west and east
+       pins on Metal3, the SRAM supply stripes on Metal5
+   * - TopMetal1
+     - supply stripes only, which are the block's supply pins
+   * - TopMetal2
+     - not used, left to the chip
+
+Global routing of run 008 used 45.3% of Metal2, 45.0% of Metal3, 12.5% of
+Metal4 and 7.8% of Metal5.
+
+15.8 Hold at the SRAM Inputs
+----------------------------
+
+The SRAMs need a long hold time at their data, mask and address pins
+(0.31 ns at ``A_BM`` at the fast corner). Each macro is clocked from a copy
+of its read registers' leaf, which can be later than the registers that
+drive its inputs. With a hold margin of 0.05 ns, the routed block of run
+005 missed hold at the input buffers' ``A_DIN`` by up to 0.121 ns. The
+flow therefore repairs hold with a margin of 0.15 ns, once after the clock
+tree and once after global routing. The ECO stage then reads sign-off's
+extraction at the slow and fast corners and repairs any hold endpoint still
+below zero.
+
+The repair inserts ``sg13g2_dlygate4sd3_1`` cells on the path from the
+driving register. Run 008 holds 1,720 of them, 1,515 from the repair after
+the tree and 205 after global routing, and its ECO stage found no hold
+endpoint below zero. 395 SRAM inputs have a delay cell on their path (192
+``A_BM``, 175 ``A_DIN`` and 28 ``A_ADDR`` pins), and nearly nine in ten of
+those cells stand nearer the driving register than the macro pin.
+
+The worst hold endpoint in every mode is ``A_BM[25]`` of ``u_seg_buf0``,
+driven by ``u_pack.port_mask[25]``. Its path at the fast corner in run 008
+is given below.
+
+.. list-table:: Worst hold path, fast corner (ns)
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Clock at ``u_pack.port_mask[25]``
+     - 0.78
+   * - Register, delay cell, two buffers and wire
+     - + 0.50
+   * - Data at ``A_BM[25]``
+     - 1.28
+   * - Clock at ``u_seg_buf0`` with 0.05 uncertainty, less 0.03 common path
+     - 0.93
+   * - Hold time of the SRAM
+     - + 0.31
+   * - Required
+     - 1.24
+   * - Slack (sign-off)
+     - +0.042
+
+The same endpoint has +0.176 ns at the slow corner.
+
+16 Tables
 =========
 
 .. include:: spec_tables.rst

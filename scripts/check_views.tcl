@@ -21,7 +21,8 @@ lassign [view_env DVE_CHECK_STEP] step argument
 # The func SDC's set_load on every output, at which the model is read.
 set port_load 0.020
 
-# Model against flat timing, in ns (Turnstone-DVE Hand-off Views, section 6).
+# Model against flat timing, in ns (Turnstone-DVE Integration Notes,
+# section 2.5).
 set tolerance 0.020
 
 proc dump_open {name} {

@@ -1,0 +1,945 @@
+==========================================
+Turnstone-DVE Integration Notes
+==========================================
+
+1 Design
+========
+
+The encoder ``dve`` is delivered to the chip as a flat hard block on IHP
+SG13G2. Its outline is 1,913.28 x 1,198.26 um. It holds six SRAMs and runs
+``clk`` at 115 MHz (8.695 ns) and ``pclk`` at 50 MHz (20 ns), asynchronous
+to each other. Every output is driven from a register. Signals are routed
+on Metal2 to Metal5, the supply stripes are on TopMetal1, and TopMetal2 is
+left to the chip. The floorplan, power grid and clock tree are derived in
+the Turnstone-DVE specification, section 15.
+
+Every measured figure in this document names the run it comes from. Run
+008 is the ECO database of commit 9576f18, measured with sign-off's
+extractions.
+
+2 Views
+=======
+
+2.1 Building the Views
+----------------------
+
+``make views`` writes the views of the ECO database (``6_final.odb``) into
+``build/views/``, and ``make signoff`` builds and checks them after the
+sign-off. Every view except the copied layout and extractions is written in
+an OpenROAD session of its own.
+
+The views are listed below.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dve.gds``
+     - layout of the routed block after the ECO with the six SRAMs merged,
+       a copy of the ECO stage's GDS
+   * - ``dve.lef``
+     - abstract (section 2.2)
+   * - ``dve_slow.lib``
+     - timing model in ``func`` mode at the slow corner (1.08 V, 125 C)
+   * - ``dve_fast.lib``
+     - timing model in ``func`` mode at the fast corner (1.32 V, -40 C)
+   * - ``dve.v``
+     - netlist of the routed block without supply pins
+   * - ``dve_pwr.v``
+     - netlist with ``VDD`` and ``VSS``, for the chip's LVS
+   * - ``dve_slow.spef``, ``dve_fast.spef``
+     - sign-off's extraction at the slow and fast corners, copied unchanged
+   * - ``dve_func.sdc``
+     - constraints in functional mode, resolved on the database
+   * - ``dve_shift.sdc``
+     - constraints in scan shift mode, resolved on the database
+
+The extractions are not made again for the views. They are the files that
+sign-off wrote for the same database, so the chip's flat timing sees the
+parasitics of the block's sign-off. As in sign-off, the fast corner takes
+the kit's SRAM models at -55 C, the only fast models the kit has for them.
+
+2.2 Abstract
+------------
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
+Every signal pin lies on the block's edge, on its layer in the database
+(section 3.1). The supply pins ``VDD`` and ``VSS`` are the TopMetal1
+stripes of section 3.2. Metal1 to Metal5 and TopMetal1 are obstructed over
+the whole outline, so the chip routes across the block on TopMetal2 only.
+The chip's grid crosses the block on TopMetal2 and joins the stripes
+through TopVia2.
+
+The abstract carries no antenna figures. The chip's nets that end on the
+block's pins must therefore be checked for antenna rules on the chip's
+layout.
+
+2.3 Timing Models
+-----------------
+
+Each model is written by ``write_timing_model`` with only its own corner's
+Liberty (standard cells and SRAMs) and sign-off's extraction loaded. The
+constraints are those of ``func`` mode, except that the clock ports ``clk``
+and ``pclk`` get no driving cell. A driver on a clock port would be counted
+into every arc and again by the chip's own clock driver. The data inputs
+keep the ``sg13g2_buf_2`` driving cell of the constraints, so the input
+arcs contain the delay of that driver into the pin.
+
+Note that the extraction is read a second time after the constraints. The
+timer keeps the reduced nets that the clock arrivals of the constraints
+ask for, and a later ``set_load`` does not reach them. Without the second
+read the clock-to-output arcs at the slow corner came out 90 ps late
+(run 008).
+
+Each model contains the arcs below.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - Arc
+     - Content
+   * - setup and hold
+     - from each data input to the rising edge of its clock, at the worst
+       bit of each edge
+   * - clock to output
+     - from the rising edge to each output, as a table over the load on the
+       output
+   * - clock tree path
+     - the insertion delay of the clock at the registers, earliest and
+       latest
+
+Every arc counts from the clock port. The chip must time the block with
+propagated clocks, because with an ideal clock OpenSTA takes the clock
+tree path off every arc. The SRAMs are timed inside the block like any
+other cell, and the model has no SRAM pin.
+
+The models hold no derate and no clock uncertainty, since
+``write_timing_model`` sets both aside. The chip must apply the 5% derates
+of the block's sign-off to the arcs of the model. ``scan_en`` and
+``test_mode`` are held at 0 in ``func`` mode, so they have no arcs, and
+``shift`` mode has no model. The resets ``rst_n`` and ``presetn`` have a
+setup arc from their maximum delay (section 5) and no hold arc. The limits
+of the models are listed in section 11.
+
+2.4 Resolved Constraints
+------------------------
+
+``dve_func.sdc`` and ``dve_shift.sdc`` are the block's constraints as
+``write_sdc`` writes them after the database is read with both corners
+loaded. Unlike the block's own SDC files, they need none of sign-off's
+SDC procedures. Every port delay is a plain number, counted from a
+``-reference_pin`` register whose clock arrival is nearest the mean at
+both corners. A header names the database and the commit from which the
+files were resolved.
+
+2.5 Model Check
+---------------
+
+``make views-check`` reads the views back in OpenROAD and OpenSTA. It fails
+on any disagreement, on a missing file, on a record that it cannot parse,
+and on any error or warning of a reading session. It checks the following:
+
+* ``dve.gds`` and the extractions are copies of their sources, and
+  ``dve.gds`` holds every SRAM of the netlist.
+* Every pin of ``dve.lef`` has the name, direction, layer and edge of the
+  pin in the database. ``VDD`` and ``VSS`` are on TopMetal1 alone, and the
+  obstructions are Metal1 to Metal5 and TopMetal1.
+* Both models, ``dve.v`` and ``dve_pwr.v`` have the ports, directions and
+  bus widths of the abstract, and ``dve_pwr.v`` adds ``VDD`` and ``VSS``.
+* Both resolved SDC files read on ``dve.v`` and create the clocks ``clk``
+  and ``pclk``.
+* Every setup, hold and clock-to-output figure of the models is within
+  20 ps of flat timing of the ECO database with the same corner's
+  extraction.
+
+Flat timing uses the constraints of the model, with the derates and the
+clock uncertainty set aside, and measures each figure as the model does.
+Each model is read into a netlist of its own, with propagated clocks and
+the 20 fF load of section 6 on every output. The tolerance of 20 ps is
+less than half the 50 ps hold uncertainty of the constraints, so a model
+error that could use up the chip's hold margin fails the check.
+``make views-check-bad`` checks a copy of the views whose abstract lacks
+the pin ``mb_valid``, and passes only when the check rejects the copy for
+that pin.
+
+The check writes its table to ``build/views/model_table.txt``. Besides the
+figures below, it gives the flat figure with the 5% derates and the
+earliest output of every output group.
+
+.. BEGIN views-check table: copied from build/views/model_table.txt
+
+The model check of run 008 is given below. Each figure is that of the
+worst bit of the group in ns, counted from the clock port. The largest
+difference between a model and flat timing is 2 ps.
+
+.. list-table:: Timing models against flat timing, run 008 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure
+     - Slow model
+     - Slow flat
+     - Fast model
+     - Fast flat
+   * - ``mb_data[31:0]``
+     - ``clk``
+     - setup
+     - -0.188
+     - -0.188
+     - -0.151
+     - -0.151
+   * - ``mb_data[31:0]``
+     - ``clk``
+     - hold
+     - 0.939
+     - 0.939
+     - 0.437
+     - 0.437
+   * - ``mb_valid``
+     - ``clk``
+     - setup
+     - 0.935
+     - 0.935
+     - 0.256
+     - 0.256
+   * - ``mb_valid``
+     - ``clk``
+     - hold
+     - 0.877
+     - 0.877
+     - 0.482
+     - 0.482
+   * - ``mb_last``
+     - ``clk``
+     - setup
+     - 0.284
+     - 0.284
+     - 0.020
+     - 0.020
+   * - ``mb_last``
+     - ``clk``
+     - hold
+     - 1.127
+     - 1.127
+     - 0.567
+     - 0.567
+   * - ``mb_ready``
+     - ``clk``
+     - clock to out
+     - 4.467
+     - 4.467
+     - 1.884
+     - 1.884
+   * - ``dif_data[31:0]``
+     - ``clk``
+     - clock to out
+     - 3.092
+     - 3.092
+     - 1.332
+     - 1.332
+   * - ``dif_valid``
+     - ``clk``
+     - clock to out
+     - 2.593
+     - 2.594
+     - 1.134
+     - 1.135
+   * - ``dif_last``
+     - ``clk``
+     - clock to out
+     - 2.530
+     - 2.530
+     - 1.091
+     - 1.091
+   * - ``dif_ready``
+     - ``clk``
+     - setup
+     - 1.369
+     - 1.369
+     - 0.400
+     - 0.400
+   * - ``dif_ready``
+     - ``clk``
+     - hold
+     - 0.399
+     - 0.399
+     - 0.267
+     - 0.267
+   * - ``apb_sel``
+     - ``pclk``
+     - setup
+     - 3.245
+     - 3.245
+     - 1.131
+     - 1.131
+   * - ``apb_sel``
+     - ``pclk``
+     - hold
+     - 0.179
+     - 0.179
+     - 0.128
+     - 0.128
+   * - ``apb_enable``
+     - ``pclk``
+     - setup
+     - 3.247
+     - 3.247
+     - 1.132
+     - 1.132
+   * - ``apb_enable``
+     - ``pclk``
+     - hold
+     - 0.178
+     - 0.178
+     - 0.127
+     - 0.127
+   * - ``apb_write``
+     - ``pclk``
+     - setup
+     - 2.874
+     - 2.874
+     - 0.984
+     - 0.984
+   * - ``apb_write``
+     - ``pclk``
+     - hold
+     - 0.017
+     - 0.017
+     - 0.063
+     - 0.063
+   * - ``apb_addr[11:0]``
+     - ``pclk``
+     - setup
+     - 3.127
+     - 3.127
+     - 1.114
+     - 1.114
+   * - ``apb_addr[11:0]``
+     - ``pclk``
+     - hold
+     - -0.108
+     - -0.108
+     - 0.028
+     - 0.028
+   * - ``apb_wdata[31:0]``
+     - ``pclk``
+     - setup
+     - 2.219
+     - 2.219
+     - 0.748
+     - 0.748
+   * - ``apb_wdata[31:0]``
+     - ``pclk``
+     - hold
+     - 0.244
+     - 0.244
+     - 0.154
+     - 0.154
+   * - ``apb_rdata[31:0]``
+     - ``pclk``
+     - clock to out
+     - 1.621
+     - 1.622
+     - 0.683
+     - 0.684
+   * - ``apb_ready``
+     - ``pclk``
+     - clock to out
+     - 1.521
+     - 1.521
+     - 0.647
+     - 0.647
+   * - ``apb_slverr``
+     - ``pclk``
+     - clock to out
+     - 1.376
+     - 1.377
+     - 0.597
+     - 0.598
+   * - ``rst_n``
+     - ``clk``
+     - setup
+     - -1.353
+     - -1.353
+     - -0.641
+     - -0.641
+   * - ``presetn``
+     - ``pclk``
+     - setup
+     - -0.350
+     - -0.350
+     - -0.191
+     - -0.191
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - setup
+     - 0.310
+     - 0.310
+     - -0.056
+     - -0.056
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - hold
+     - 1.104
+     - 1.104
+     - 0.548
+     - 0.548
+   * - ``scan_in[15]``
+     - ``pclk``
+     - setup
+     - 0.325
+     - 0.325
+     - 0.087
+     - 0.087
+   * - ``scan_in[15]``
+     - ``pclk``
+     - hold
+     - -0.172
+     - -0.172
+     - -0.027
+     - -0.027
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - clock to out
+     - 3.965
+     - 3.965
+     - 1.577
+     - 1.577
+   * - ``scan_out[15]``
+     - ``pclk``
+     - clock to out
+     - 1.593
+     - 1.594
+     - 0.672
+     - 0.672
+
+.. END views-check table
+
+3 Pins
+======
+
+3.1 Signal Pins
+---------------
+
+Signal pins sit on the west, east and south edges. The north edge has no
+signal pin. Every pin is 1.0 um deep from the die edge and 0.2 um wide.
+Positions are pin centres in um from the lower left corner of the die, and
+bit 0 of a bus has the lowest position.
+
+The pin map of run 008, read from the routed database, is given below.
+
+.. list-table:: Signal pins of run 008
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - ``mb_data[31:0]``
+     - west
+     - Metal3
+     - y = 463.26 to 711.06
+     - 7.98 or 8.40
+   * - ``mb_valid``, ``mb_last``, ``mb_ready``
+     - west
+     - Metal3
+     - y = 719.46, 727.44, 735.42
+     -
+   * - ``dif_data[31:0]``
+     - east
+     - Metal3
+     - y = 463.26 to 711.06
+     - 7.98 or 8.40
+   * - ``dif_valid``, ``dif_last``, ``dif_ready``
+     - east
+     - Metal3
+     - y = 719.46, 727.44, 735.42
+     -
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - south
+     - Metal2
+     - x = 1,360.32, 1,361.28, 1,362.24
+     - 0.96
+   * - ``apb_addr[11:0]``
+     - south
+     - Metal2
+     - x = 1,363.20 to 1,373.76
+     - 0.96
+   * - ``apb_wdata[31:0]``
+     - south
+     - Metal2
+     - x = 1,374.72 to 1,404.48
+     - 0.96
+   * - ``apb_rdata[31:0]``
+     - south
+     - Metal2
+     - x = 1,405.44 to 1,435.20
+     - 0.96
+   * - ``apb_ready``, ``apb_slverr``
+     - south
+     - Metal2
+     - x = 1,436.16, 1,437.12
+     - 0.96
+   * - ``presetn``, ``pclk``, ``clk``, ``rst_n``
+     - south
+     - Metal2
+     - x = 1,438.08, 1,439.04, 1,440.00, 1,440.96
+     - 0.96
+   * - ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - x = 1,441.92, 1,442.88
+     - 0.96
+   * - ``scan_in[15:0]``
+     - south
+     - Metal2
+     - x = 1,443.84 to 1,458.24
+     - 0.96
+   * - ``scan_out[15:0]``
+     - south
+     - Metal2
+     - x = 1,459.20 to 1,473.60
+     - 0.96
+
+The ``mb_`` and ``dif_`` pins face the frame-memory controller and the tape
+formatter across the west and east edges. The south pins lie in the
+149.60 um gap between the south coefficient and segment buffers, so the
+chip's wires to them should enter from the south.
+
+3.2 Supply Pins
+---------------
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. Its supply
+pins are vertical TopMetal1 stripes, 2.20 um wide, over the full height of
+the die. VDD and VSS alternate every 37.8 um.
+
+The supply pins of run 008 are given below.
+
+.. list-table:: Supply pins of run 008
+   :header-rows: 1
+
+   * - Net
+     - Stripes
+     - Centres (um)
+     - Pitch
+   * - ``VDD``
+     - 25
+     - x = 56.2 to 1,870.6
+     - 75.6 um
+   * - ``VSS``
+     - 26
+     - x = 18.4 to 1,908.4
+     - 75.6 um
+
+The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and
+``VSS!`` to ``VSS`` inside the block.
+
+4 Clocks
+========
+
+4.1 Insertion Delay and Skew
+----------------------------
+
+Arrivals are counted from each clock pin, driven through the modelled
+``sg13g2_buf_2``, to every flip-flop and SRAM clock pin of the clock. Each
+arrival is the midpoint of the early and late arrival. The insertion delay
+is the latest arrival, the skew the spread, and the mean arrival the
+reference of the port budgets (section 6).
+
+The clock figures of run 008 after the ECO, on sign-off's extractions, are
+given below.
+
+.. list-table:: Clock arrivals of run 008 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Insertion delay
+     - Skew
+     - Limit
+   * - ``clk``
+     - slow
+     - 1.764
+     - 1.953
+     - 2.094
+     - 0.329
+     - 2.7 and 0.6
+   * - ``clk``
+     - fast
+     - 0.790
+     - 0.865
+     - 0.938
+     - 0.148
+     -
+   * - ``pclk``
+     - slow
+     - 1.016
+     - 1.047
+     - 1.068
+     - 0.052
+     -
+   * - ``pclk``
+     - fast
+     - 0.431
+     - 0.446
+     - 0.458
+     - 0.027
+     -
+
+4.2 Balancing the Chip's Tree
+-----------------------------
+
+``clk`` is shared without deskew with the frame-memory controller and the
+tape formatter. The port budgets of section 6 count from the mean arrival
+of ``clk`` at the block's registers, not from its pin. The chip's tree must
+therefore reach the ``clk`` pin of ``dve`` earlier than the clock pins of
+those two neighbours, by the mean arrival of 1.953 ns at the slow corner
+and 0.865 ns at the fast corner (run 008). In the chip's clock tree this
+is a pin insertion delay on ``clk`` of ``dve``.
+
+A chip tree can match the block at one corner exactly. The remaining
+mismatch at the other corner comes out of the port budgets. A neighbour
+clocked earlier than the block's mean arrival uses up the hold margin of
+the block's inputs, and a neighbour clocked later uses up its own hold
+margin on the block's outputs, because the minimum outside delay is zero
+for every group. Within the block the registers spread from 0.189 ns
+before to 0.141 ns after the mean at the slow corner, and that spread is
+already in the block's own timing.
+
+The APB master sees ``pclk`` the same way, with a mean arrival of
+1.047 ns at the slow corner and 0.446 ns at the fast corner (run 008).
+
+5 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchronizer in its own clock (Turnstone-DVE Interface,
+section 8). At power-up the chip applies the resets as follows:
+
+1. Assert ``rst_n`` and ``presetn`` together. The outputs take their reset
+   values without a running clock.
+2. Reset the tape formatter with ``rst_n``, because a payload cut by a core
+   reset cannot be finished.
+3. Hold each reset low for at least two cycles of its clock.
+4. Keep ``pclk`` running while the core leaves reset. The core raises a
+   configuration pull when ``rst_n`` is released, and ``mb_ready`` rises
+   only after the APB side has answered it.
+5. Release the resets in either order. The pull waits until ``presetn`` is
+   released and the APB side answers it with the held set as it stands.
+
+Each reset ends inside the block at the second rising edge of its clock
+after the pin rises. Both reset pins are timed with a maximum delay of one
+core period (8.695 ns) from the pin and have no hold requirement. In
+``test_mode`` the synchronizers are bypassed, and both resets must be high
+while the chains shift.
+
+6 Port Budgets
+==============
+
+The port budgets are the delays allowed outside the block, counted from the
+mean arrival of the port's clock at the block's registers (section 4). For
+an input the budget covers the neighbour's clock to output and its wire to
+the pin. For an output it covers the wire from the pin and the neighbour's
+setup time. The minimum outside delay is zero for every group.
+
+The budgets are given below as delays and as fractions of the period.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Period
+     - Input delay
+     - Output delay
+     - Left inside
+   * - ``mb_``
+     - ``clk``
+     - 8.695 ns
+     - 3.9 ns, 44.9%
+     - 3.9 ns, 44.9%
+     - 4.535 ns
+   * - ``dif_``
+     - ``clk``
+     - 8.695 ns
+     - 3.5 ns, 40.3%
+     - 3.5 ns, 40.3%
+     - 4.935 ns
+   * - ``apb_``
+     - ``pclk``
+     - 20 ns
+     - 10 ns, 50%
+     - 10 ns, 50%
+     - 9.74 ns
+   * - ``test_mode``, ``scan_en``, chains 0 to 14 in ``func``
+     - ``clk``
+     - 8.695 ns
+     - 3.478 ns, 40%
+     - 3.478 ns, 40%
+     - 4.957 ns
+   * - chain 15 in ``func``
+     - ``pclk``
+     - 20 ns
+     - 8 ns, 40%
+     - 8 ns, 40%
+     - 11.74 ns
+   * - every port in ``shift``
+     - port's clock
+     - 40 ns
+     - 10 ns, 25%
+     - 10 ns, 25%
+     - 29.74 ns
+
+The time left inside is the period less the 0.26 ns setup uncertainty and
+the outside delay. Every input is modelled as driven by ``sg13g2_buf_2``
+and every output as loaded with 20 fF.
+
+7 Supplies and IR Budget
+========================
+
+The static drop is limited to 3% of each rail, 36 mV at 1.2 V, from the
+chip's supply to every cell. This level's share was measured with every
+TopMetal1 stripe fed along its full length, at 42.8 mW in the workload at
+the typical corner (35.7 mA per rail).
+
+The measured drop and what it leaves to the chip are given below.
+
+.. list-table:: Static drop of run 008 after the ECO
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured in the block
+     - Left to the chip
+   * - ``VDD``
+     - 36 mV (3%)
+     - 0.84 mV (0.07%)
+     - 35.2 mV
+   * - ``VSS``
+     - 36 mV (3%)
+     - 0.83 mV (0.07%)
+     - 35.2 mV
+
+The chip's drop down to the stripes adds to the block's. A stripe fed only
+at the north and south edges of the block adds an estimated 2.0 mV at its
+middle, and 8.1 mV when fed from one edge (Turnstone-DVE specification,
+section 15.5). The chip can reach every stripe from above with TopMetal2
+straps across the block.
+
+8 Scan
+======
+
+All 6,054 flip-flops of run 008 are on 16 chains. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
+clock. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``, because
+no chain mixes the two domains. No chain ends on the first stage of a
+synchronizer, and no chain holds more than 800 flip-flops.
+
+The chains of run 008 are listed below.
+
+.. list-table:: Scan chains of run 008
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 388
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 389
+   * - 15
+     - ``pclk``
+     - 224
+
+The modes are set by two static pins, as the table below shows.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 8.695 ns
+     - 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+
+In ``shift`` the reset synchronizers are bypassed, so ``rst_n`` and
+``presetn`` must be held high. ``scan_en`` is also the test enable of every
+clock gate, so every gate is open while the chains shift. A full load or
+unload takes 389 cycles of ``clk`` and 224 of ``pclk``. ``scan_out[i]``
+shows the last flip-flop of chain i, and its reset value when it has one.
+The two clocks may be skewed by the tester, because the chains never cross
+domains. Only ``shift`` is constrained and simulated at this level. The
+scan shift simulation flushed all 16 chains of run 008. A capture mode
+(``test_mode`` high and ``scan_en`` low) has no constraints here.
+
+9 Fill and Density
+==================
+
+The block holds only the filler cells ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` (256,844 cells over 907,349 um2 in run 008). Decap cells
+are left out, because they break the kit's rule M1.b beside some cells. The
+block has no metal or active fill, and sign-off's DRC did not check
+density, so the block's density is not known to meet the kit's rules. The
+chip's fill and its density check must cover the block's area. The
+TopMetal1 stripes cover 5.8% of the block, against a minimum density of 25%
+for TopMetal1 in the kit's technology LEF, and TopMetal2 is empty.
+
+10 Register File Timing
+=======================
+
+The bit-count file holds 960 storage flip-flops, written by the 16 trial
+lanes and read through the selector's five ports. Its routed slack on
+sign-off's slow extraction in ``func`` mode is given below by port group
+(run 008 after the ECO).
+
+.. list-table:: Bit-count file slack of run 008, slow corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst setup
+     - Worst hold
+   * - lane 0
+     - 65
+     - 2.868
+     - 0.751
+   * - lane 1
+     - 65
+     - 2.940
+     - 0.918
+   * - lane 2
+     - 65
+     - 1.475
+     - 0.765
+   * - lane 3
+     - 65
+     - 2.693
+     - 0.594
+   * - lane 4
+     - 65
+     - 2.811
+     - 0.658
+   * - lane 5
+     - 65
+     - 2.306
+     - 0.958
+   * - lane 6
+     - 65
+     - 1.227
+     - 0.716
+   * - lane 7
+     - 65
+     - 2.594
+     - 0.734
+   * - lane 8
+     - 65
+     - 1.770
+     - 0.753
+   * - lane 9
+     - 65
+     - 2.284
+     - 0.738
+   * - lane 10
+     - 65
+     - 1.990
+     - 0.981
+   * - lane 11
+     - 65
+     - 2.545
+     - 0.929
+   * - lane 12
+     - 65
+     - 2.595
+     - 0.751
+   * - lane 13
+     - 65
+     - 1.785
+     - 0.796
+   * - lane 14
+     - 65
+     - 2.509
+     - 0.720
+   * - lane 15
+     - 65
+     - 2.428
+     - 0.813
+   * - read port 0
+     - 12
+     - 4.944
+     - 0.936
+   * - read port 1
+     - 12
+     - 5.041
+     - 0.957
+   * - read port 2
+     - 12
+     - 4.949
+     - 0.992
+   * - read port 3
+     - 12
+     - 4.741
+     - 1.057
+   * - read port 4
+     - 12
+     - 4.653
+     - 0.986
+
+The 960 storage flip-flops see ``clk`` from 1.848 to 2.091 ns after the
+pin, a skew of 0.243 ns (run 008).
+
+11 Open Items
+=============
+
+The block is not signed off. These points remain open at run 008:
+
+* The register-by-register RTL comparison of the sign-off fails through a
+  fault of the check. A cycle-by-cycle comparison of the RTL and the
+  synthesized netlist at every output port stands in for it, and it also
+  holds the netlist to the register-map checks of the main testbench's
+  ``commits`` run. It leaves out test and scan mode, the testbench's
+  protocol monitors and the workload figures on the netlist, and the
+  ``BUSY`` polls and status checks inside the shared core reset steps read
+  the RTL only. It runs on the synthesized netlist only, and an equivalence
+  proof links that netlist to the final one.
+* At power-up the classifier's ``exceeded`` and ``activity`` registers,
+  which have no reset, resolve to class 3 in the RTL but stay unknown in the
+  netlist. A gate-level simulation of the chip will see unknown values on
+  ``A_DIN`` and ``A_BM`` of the coefficient buffers for two cycles after
+  reset, while those macros are disabled.
+* The block's density is not checked (section 9).
+* The static drop was measured with every TopMetal1 stripe fed along its
+  length (section 7). The chip's drop down to the stripes adds to it.
+* The timing models have one clock-to-output arc for each output, taken
+  from the latest path, and it serves the chip's hold checks as well. In
+  run 008 the earliest output comes before the model's figure by up to
+  1.06 ns at the slow corner and 0.42 ns at the fast corner on
+  ``mb_ready``, and by 0.01 to 0.07 ns on the other outputs. The chip's
+  hold checks on the block's outputs are optimistic by that much and must
+  be confirmed by flat timing with ``dve.v`` and the extractions.
+* The timing models and their check cover ``func`` mode only. The check
+  compares the arcs of each port with its own clock. In run 008 no port has
+  an arc to the other clock.
+* The timing models carry ``VDD`` and ``VSS`` as plain input pins without
+  timing, not as supply pins.
+* The ECO stage reroutes every port net and the whole clock trunk. Sign-off's
+  parasitics check is the judge of those nets.
+* The packer takes up to about 2,500 cycles for a segment with heavy
+  spill. The latency limit of the Turnstone-DVE specification, section 2.3,
+  is still met.
