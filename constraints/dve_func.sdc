@@ -106,14 +106,20 @@ set_output_delay {*}$apb_clock -min 0.0             [get_ports {scan_out[15]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and released through its synchronizer.
+# Both resets are asserted asynchronously and released through their
+# synchronizers.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# Release of rst_n is resynchronized, so it has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
-# presetn is asserted asynchronously and released through its synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
-# Release of presetn is resynchronized, so it has no hold requirement.
-set_false_path -hold -from [get_ports presetn]
+
+if {![info exists ::env(DVE_SCAN_FREE)]} {
+    # The release is resynchronized, so it has no hold requirement.
+    set_false_path -hold -from [get_ports {rst_n presetn}]
+} else {
+    # The flow also repairs the release as shift mode times it, where
+    # test_mode bypasses the synchronizers and the tester drives both resets.
+    set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+    set_input_delay {*}$apb_clock  0.0 [get_ports presetn]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

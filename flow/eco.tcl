@@ -9,7 +9,9 @@
 set source_db     $::env(DVE_ECO_SOURCE)/6_final.odb
 set slow_spef     $::env(DVE_ECO_SPEF)/slow_1p08V_125C.spef
 set fast_spef     $::env(DVE_ECO_SPEF)/fast_1p32V_m40C.spef
-set hold_margin   0.0
+# Sign-off counts port budgets from its own reference register, up to 8 ps
+# from this session's choice, so hold is repaired with 10 ps in hand.
+set hold_margin   0.01
 set slew_margin   5
 set leftover_cell sg13g2_dlygate4sd1_1
 set port_cell     sg13g2_buf_2
