@@ -102,14 +102,16 @@ cases:
 xcheck:
 	bash tests/run_xcheck.sh
 
-SIGNOFF_SPEF := build/signoff/dve/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF      := build/signoff/dve/parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST_SPEF := build/signoff/dve/parasitics/fast_1p32V_m40C.spef
 
 scan-shift: eco
 	scripts/scan_shift_sim.sh $(ECO)/6_final.odb
 
-# Both read the slow-corner extraction of the last sign-off run.
+# Both read the last sign-off run's extraction, the clock report at both corners.
 clock-report:
-	DVE_DB=$(ECO)/6_final.odb DVE_SPEF=$(SIGNOFF_SPEF) $(OPENROAD) flow/clock_report.tcl
+	DVE_DB=$(ECO)/6_final.odb DVE_SPEF=$(SIGNOFF_SPEF) DVE_FAST_SPEF=$(SIGNOFF_FAST_SPEF) \
+	  $(OPENROAD) flow/clock_report.tcl
 
 bitcount-report:
 	DVE_DB=$(ECO)/6_final.odb DVE_SPEF=$(SIGNOFF_SPEF) \

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl               clk insertion delay and skew at slow
+# clock_report.tcl               Clock insertion delay and skew
 # ============================================================================
 
 # Every flip-flop and SRAM clock pin of the clock counts. A sink's arrival is
@@ -64,6 +64,31 @@ proc write_clock_report {file} {
     close $report
 }
 
+# Both clocks at every corner loaded, for the integration notes. The
+# limits bind clk at slow only.
+proc write_clock_table {file corners} {
+    set report [open $file a]
+    foreach channel [list stdout $report] {
+        puts $channel ""
+        puts $channel [format "%-6s %-6s %6s %9s %9s %9s %9s" clock corner sinks earliest mean latest skew]
+    }
+    foreach clock {clk pclk} {
+        foreach corner $corners {
+            set arrivals [clock_arrivals $clock $corner]
+            set sum 0.0
+            foreach arrival $arrivals { set sum [expr {$sum + [lindex $arrival 1]}] }
+            set earliest [lindex $arrivals 0 1]
+            set latest   [lindex $arrivals end 1]
+            foreach channel [list stdout $report] {
+                puts $channel [format "%-6s %-6s %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner \
+                                   [llength $arrivals] $earliest [expr {$sum / [llength $arrivals]}] \
+                                   $latest [expr {$latest - $earliest}]]
+            }
+        }
+    }
+    close $report
+}
+
 # ----------------------------------------------------------------------------
 # Run on its own
 # ----------------------------------------------------------------------------
@@ -77,22 +102,42 @@ if {[ord::get_db_block] eq "NULL"} {
         exit 1
     }
     set root [file dirname [file dirname [file normalize [info script]]]]
-    define_corners slow
-    read_liberty -corner slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    # The fast corner joins when its extraction is given.
+    set views {slow {slow_1p08V_125C slow_1p08V_125C DVE_SPEF}}
+    if {[info exists ::env(DVE_FAST_SPEF)]} {
+        if {![info exists ::env(DVE_SPEF)]} {
+            puts "clock_report: DVE_FAST_SPEF needs DVE_SPEF"
+            exit 1
+        }
+        lappend views fast {fast_1p32V_m40C fast_1p32V_m55C DVE_FAST_SPEF}
+    }
+    define_corners {*}[dict keys $views]
+    dict for {corner view} $views {
+        read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[lindex $view 0].lib
+    }
     read_db $::env(DVE_DB)
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] && $master ni $masters} {
             lappend masters $master
-            read_liberty -corner slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+            dict for {corner view} $views {
+                read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_[lindex $view 1].lib
+            }
         }
     }
     set ::clock_tree_built 1
     source $root/constraints/dve_func.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     if {[info exists ::env(DVE_SPEF)]} {
-        read_spef $::env(DVE_SPEF)
+        dict for {corner view} $views {
+            set spef $::env([lindex $view 2])
+            if {![file exists $spef]} {
+                puts "clock_report: no extraction at $spef"
+                exit 1
+            }
+            read_spef -corner $corner $spef
+        }
     } else {
         estimate_parasitics -placement
     }
@@ -101,6 +146,7 @@ if {[ord::get_db_block] eq "NULL"} {
     set insertion [lindex $arrivals end 1]
     set skew [expr {$insertion - [lindex $arrivals 0 1]}]
     write_clock_report [file rootname $::env(DVE_DB)]_clock_tree.rpt
+    write_clock_table [file rootname $::env(DVE_DB)]_clock_tree.rpt [dict keys $views]
     if {$insertion > 2.7 || $skew > 0.6} {
         puts "clock_report: FAIL"
         exit 1

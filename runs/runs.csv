@@ -9,3 +9,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007-clean-route eco,eco,0.403,0.00,0.041,0,not finished,1335161
 008-row-halo base,final,0.851,0.00,0.016,0,NW table 0 (kit nwell rules only),1338443
 008-row-halo eco,eco,0.858,0.00,0.042,0,0,1338491
+009-register-pairing base,final,0.695,0.00,-0.001,0,not run,1334630
+009-register-pairing eco,eco (stopped: shift removal),0.562,0.00,-0.004,0,not run,
