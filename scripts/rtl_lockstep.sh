@@ -115,22 +115,25 @@ echo "Work      $work"
 # Damage for the self-test
 # ----------------------------------------------------------------------------
 
-# The gate that drives bit 0 of the packer's port data register takes the
-# dual function on the same pins. That register feeds A_DIN of both segment
-# buffers and, through them, dif_data.
+# Bits 0 and 1 of the packer's port data register take each other's data.
+# That register feeds A_DIN of both segment buffers and, through them,
+# dif_data. Swapping flop inputs needs no knowledge of the mapped gates.
 damage_packer() {
     perl -0777 -i -ne '
-        my %dual = (nand2 => "nor2", nor2 => "nand2", and2 => "or2", or2 => "and2",
-                    nand3 => "nor3", nor3 => "nand3", a21oi => "o21ai", o21ai => "a21oi");
-        my ($data) = /sg13g2_dfrbpq_\d \\u_pack\.port_data\[0\]\S*\s+\(.*?\.D\(([^)]*?)\s*\)/s
-            or die "no flop for u_pack.port_data[0]\n";
-        /\n  sg13g2_(\w+?)_(\d+) (\S+)\s+\((?:(?!\);).)*\.[XY]\(\Q$data\E\s*\)/s
-            or die "no gate drives $data\n";
-        my ($function, $drive, $name) = ($1, $2, $3);
-        exists $dual{$function} or die "gate $name is a $function, which has no dual\n";
-        s/\n  sg13g2_${function}_$drive (\Q$name\E\s+\()/\n  sg13g2_$dual{$function}_$drive $1/
-            or die "cannot swap gate $name\n";
-        print STDERR "Damage    $name sg13g2_${function}_$drive made sg13g2_$dual{$function}_$drive\n";
+        my %flop;
+        for my $bit (0, 1) {
+            ($flop{$bit}) = /(sg13g2_dfrbpq_\d \\u_pack\.port_data\[$bit\]\S*\s+\(.*?\);)/s
+                or die "no flop for u_pack.port_data[$bit]\n";
+        }
+        my %data;
+        for my $bit (0, 1) {
+            ($data{$bit}) = $flop{$bit} =~ /\.D\(([^)]*?)\s*\)/ or die "flop $bit has no D\n";
+        }
+        for my $bit (0, 1) {
+            (my $damaged = $flop{$bit}) =~ s/\.D\([^)]*\)/.D($data{1 - $bit} )/;
+            s/\Q$flop{$bit}\E/$damaged/ or die "cannot rewire flop $bit\n";
+        }
+        print STDERR "Damage    u_pack.port_data[0] and [1] take each other\x27s data\n";
         print;
     ' "$1"
 }
