@@ -14,8 +14,8 @@ left to the chip. The floorplan, power grid and clock tree are derived in
 the Turnstone-DVE specification, section 15.
 
 Every measured figure in this document names the run it comes from. Run
-008 is the ECO database of commit 9576f18, measured with sign-off's
-extractions.
+010 is the release run, the ECO database of commit 44e5798, measured with
+sign-off's extractions.
 
 2 Views
 =======
@@ -120,7 +120,7 @@ of the block's sign-off to the arcs of the model. ``scan_en`` and
 ``test_mode`` are held at 0 in ``func`` mode, so they have no arcs, and
 ``shift`` mode has no model. The resets ``rst_n`` and ``presetn`` have a
 setup arc from their maximum delay (section 5) and no hold arc. The limits
-of the models are listed in section 11.
+of the models are listed in section 12.
 
 2.4 Resolved Constraints
 ------------------------
@@ -169,11 +169,11 @@ earliest output of every output group.
 
 .. BEGIN views-check table: copied from build/views/model_table.txt
 
-The model check of run 008 is given below. Each figure is that of the
+The model check of run 010 is given below. Each figure is that of the
 worst bit of the group in ns, counted from the clock port. The largest
 difference between a model and flat timing is 2 ps.
 
-.. list-table:: Timing models against flat timing, run 008 (ns)
+.. list-table:: Timing models against flat timing, run 010 (ns)
    :header-rows: 1
 
    * - Ports
@@ -186,232 +186,232 @@ difference between a model and flat timing is 2 ps.
    * - ``mb_data[31:0]``
      - ``clk``
      - setup
-     - -0.188
-     - -0.188
-     - -0.151
-     - -0.151
+     - -0.245
+     - -0.245
+     - -0.175
+     - -0.175
    * - ``mb_data[31:0]``
      - ``clk``
      - hold
-     - 0.939
-     - 0.939
-     - 0.437
-     - 0.437
+     - 1.026
+     - 1.026
+     - 0.490
+     - 0.490
    * - ``mb_valid``
      - ``clk``
      - setup
-     - 0.935
-     - 0.935
-     - 0.256
-     - 0.256
+     - 1.048
+     - 1.048
+     - 0.296
+     - 0.296
    * - ``mb_valid``
      - ``clk``
      - hold
-     - 0.877
-     - 0.877
-     - 0.482
-     - 0.482
+     - 0.785
+     - 0.785
+     - 0.445
+     - 0.445
    * - ``mb_last``
      - ``clk``
      - setup
-     - 0.284
-     - 0.284
-     - 0.020
-     - 0.020
+     - 0.321
+     - 0.321
+     - 0.032
+     - 0.032
    * - ``mb_last``
      - ``clk``
      - hold
-     - 1.127
-     - 1.127
-     - 0.567
-     - 0.567
+     - 1.205
+     - 1.205
+     - 0.591
+     - 0.591
    * - ``mb_ready``
      - ``clk``
      - clock to out
-     - 4.467
-     - 4.467
-     - 1.884
-     - 1.884
+     - 4.578
+     - 4.578
+     - 1.905
+     - 1.906
    * - ``dif_data[31:0]``
      - ``clk``
      - clock to out
-     - 3.092
-     - 3.092
-     - 1.332
-     - 1.332
+     - 3.057
+     - 3.057
+     - 1.328
+     - 1.328
    * - ``dif_valid``
      - ``clk``
      - clock to out
-     - 2.593
-     - 2.594
-     - 1.134
-     - 1.135
+     - 2.699
+     - 2.699
+     - 1.171
+     - 1.171
    * - ``dif_last``
      - ``clk``
      - clock to out
-     - 2.530
-     - 2.530
-     - 1.091
-     - 1.091
+     - 2.500
+     - 2.500
+     - 1.094
+     - 1.094
    * - ``dif_ready``
      - ``clk``
      - setup
-     - 1.369
-     - 1.369
-     - 0.400
-     - 0.400
+     - 0.942
+     - 0.942
+     - 0.252
+     - 0.252
    * - ``dif_ready``
      - ``clk``
      - hold
-     - 0.399
-     - 0.399
-     - 0.267
-     - 0.267
+     - 0.561
+     - 0.561
+     - 0.321
+     - 0.321
    * - ``apb_sel``
      - ``pclk``
      - setup
-     - 3.245
-     - 3.245
-     - 1.131
-     - 1.131
+     - 3.101
+     - 3.101
+     - 1.082
+     - 1.082
    * - ``apb_sel``
      - ``pclk``
      - hold
-     - 0.179
-     - 0.179
-     - 0.128
-     - 0.128
+     - 0.207
+     - 0.207
+     - 0.136
+     - 0.136
    * - ``apb_enable``
      - ``pclk``
      - setup
-     - 3.247
-     - 3.247
-     - 1.132
-     - 1.132
+     - 3.103
+     - 3.103
+     - 1.083
+     - 1.083
    * - ``apb_enable``
      - ``pclk``
      - hold
-     - 0.178
-     - 0.178
-     - 0.127
-     - 0.127
+     - 0.206
+     - 0.206
+     - 0.135
+     - 0.135
    * - ``apb_write``
      - ``pclk``
      - setup
-     - 2.874
-     - 2.874
-     - 0.984
-     - 0.984
+     - 2.770
+     - 2.770
+     - 0.949
+     - 0.949
    * - ``apb_write``
      - ``pclk``
      - hold
-     - 0.017
-     - 0.017
-     - 0.063
-     - 0.063
+     - 0.029
+     - 0.029
+     - 0.064
+     - 0.064
    * - ``apb_addr[11:0]``
      - ``pclk``
      - setup
-     - 3.127
-     - 3.127
-     - 1.114
-     - 1.114
+     - 3.151
+     - 3.151
+     - 1.110
+     - 1.110
    * - ``apb_addr[11:0]``
      - ``pclk``
      - hold
-     - -0.108
-     - -0.108
-     - 0.028
-     - 0.028
+     - -0.101
+     - -0.101
+     - 0.029
+     - 0.029
    * - ``apb_wdata[31:0]``
      - ``pclk``
      - setup
-     - 2.219
-     - 2.219
-     - 0.748
-     - 0.748
+     - 2.536
+     - 2.536
+     - 0.853
+     - 0.853
    * - ``apb_wdata[31:0]``
      - ``pclk``
      - hold
-     - 0.244
-     - 0.244
-     - 0.154
-     - 0.154
+     - 0.215
+     - 0.215
+     - 0.145
+     - 0.145
    * - ``apb_rdata[31:0]``
      - ``pclk``
      - clock to out
-     - 1.621
-     - 1.622
-     - 0.683
-     - 0.684
+     - 1.567
+     - 1.567
+     - 0.662
+     - 0.662
    * - ``apb_ready``
      - ``pclk``
      - clock to out
-     - 1.521
-     - 1.521
-     - 0.647
-     - 0.647
+     - 1.532
+     - 1.533
+     - 0.650
+     - 0.651
    * - ``apb_slverr``
      - ``pclk``
      - clock to out
-     - 1.376
-     - 1.377
-     - 0.597
-     - 0.598
+     - 1.422
+     - 1.423
+     - 0.609
+     - 0.610
    * - ``rst_n``
      - ``clk``
      - setup
-     - -1.353
-     - -1.353
-     - -0.641
-     - -0.641
+     - -0.816
+     - -0.816
+     - -0.414
+     - -0.414
    * - ``presetn``
      - ``pclk``
      - setup
-     - -0.350
-     - -0.350
-     - -0.191
-     - -0.191
+     - 0.297
+     - 0.297
+     - 0.079
+     - 0.079
    * - ``scan_in[14:0]``
      - ``clk``
      - setup
-     - 0.310
-     - 0.310
-     - -0.056
-     - -0.056
+     - 0.413
+     - 0.413
+     - -0.017
+     - -0.017
    * - ``scan_in[14:0]``
      - ``clk``
      - hold
-     - 1.104
-     - 1.104
-     - 0.548
-     - 0.548
+     - 1.095
+     - 1.095
+     - 0.557
+     - 0.557
    * - ``scan_in[15]``
      - ``pclk``
      - setup
-     - 0.325
-     - 0.325
-     - 0.087
-     - 0.087
+     - 0.289
+     - 0.289
+     - 0.073
+     - 0.073
    * - ``scan_in[15]``
      - ``pclk``
      - hold
-     - -0.172
-     - -0.172
-     - -0.027
-     - -0.027
+     - -0.135
+     - -0.135
+     - -0.012
+     - -0.012
    * - ``scan_out[14:0]``
      - ``clk``
      - clock to out
-     - 3.965
-     - 3.965
-     - 1.577
-     - 1.577
+     - 3.889
+     - 3.889
+     - 1.557
+     - 1.558
    * - ``scan_out[15]``
      - ``pclk``
      - clock to out
-     - 1.593
-     - 1.594
+     - 1.591
+     - 1.592
      - 0.672
      - 0.672
 
@@ -428,9 +428,9 @@ signal pin. Every pin is 1.0 um deep from the die edge and 0.2 um wide.
 Positions are pin centres in um from the lower left corner of the die, and
 bit 0 of a bus has the lowest position.
 
-The pin map of run 008, read from the routed database, is given below.
+The pin map of run 010, read from the routed database, is given below.
 
-.. list-table:: Signal pins of run 008
+.. list-table:: Signal pins of run 010
    :header-rows: 1
 
    * - Ports
@@ -516,9 +516,10 @@ The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. Its supply
 pins are vertical TopMetal1 stripes, 2.20 um wide, over the full height of
 the die. VDD and VSS alternate every 37.8 um.
 
-The supply pins of run 008 are given below.
+The supply pins of run 010, read from the routed database, are given
+below.
 
-.. list-table:: Supply pins of run 008
+.. list-table:: Supply pins of run 010
    :header-rows: 1
 
    * - Net
@@ -549,10 +550,10 @@ arrival is the midpoint of the early and late arrival. The insertion delay
 is the latest arrival, the skew the spread, and the mean arrival the
 reference of the port budgets (section 6).
 
-The clock figures of run 008 after the ECO, on sign-off's extractions, are
+The clock figures of run 010 after the ECO, on sign-off's extractions, are
 given below.
 
-.. list-table:: Clock arrivals of run 008 (ns)
+.. list-table:: Clock arrivals of run 010 (ns)
    :header-rows: 1
 
    * - Clock
@@ -564,31 +565,31 @@ given below.
      - Limit
    * - ``clk``
      - slow
-     - 1.764
-     - 1.953
-     - 2.094
-     - 0.329
+     - 1.786
+     - 1.964
+     - 2.108
+     - 0.321
      - 2.7 and 0.6
    * - ``clk``
      - fast
-     - 0.790
-     - 0.865
-     - 0.938
-     - 0.148
+     - 0.794
+     - 0.868
+     - 0.925
+     - 0.132
      -
    * - ``pclk``
      - slow
-     - 1.016
-     - 1.047
-     - 1.068
-     - 0.052
+     - 1.017
+     - 1.038
+     - 1.073
+     - 0.057
      -
    * - ``pclk``
      - fast
-     - 0.431
-     - 0.446
-     - 0.458
-     - 0.027
+     - 0.433
+     - 0.444
+     - 0.457
+     - 0.024
      -
 
 4.2 Balancing the Chip's Tree
@@ -598,8 +599,8 @@ given below.
 tape formatter. The port budgets of section 6 count from the mean arrival
 of ``clk`` at the block's registers, not from its pin. The chip's tree must
 therefore reach the ``clk`` pin of ``dve`` earlier than the clock pins of
-those two neighbours, by the mean arrival of 1.953 ns at the slow corner
-and 0.865 ns at the fast corner (run 008). In the chip's clock tree this
+those two neighbours, by the mean arrival of 1.964 ns at the slow corner
+and 0.868 ns at the fast corner (run 010). In the chip's clock tree this
 is a pin insertion delay on ``clk`` of ``dve``.
 
 A chip tree can match the block at one corner exactly. The remaining
@@ -607,12 +608,12 @@ mismatch at the other corner comes out of the port budgets. A neighbour
 clocked earlier than the block's mean arrival uses up the hold margin of
 the block's inputs, and a neighbour clocked later uses up its own hold
 margin on the block's outputs, because the minimum outside delay is zero
-for every group. Within the block the registers spread from 0.189 ns
-before to 0.141 ns after the mean at the slow corner, and that spread is
-already in the block's own timing.
+for every group. Within the block the registers of run 010 spread from
+0.178 ns before to 0.144 ns after the mean at the slow corner, and that
+spread is already in the block's own timing.
 
 The APB master sees ``pclk`` the same way, with a mean arrival of
-1.047 ns at the slow corner and 0.446 ns at the fast corner (run 008).
+1.038 ns at the slow corner and 0.444 ns at the fast corner (run 010).
 
 5 Resets
 ========
@@ -703,13 +704,13 @@ and every output as loaded with 20 fF.
 ========================
 
 The static drop is limited to 3% of each rail, 36 mV at 1.2 V, from the
-chip's supply to every cell. This level's share was measured with every
-TopMetal1 stripe fed along its full length, at 42.8 mW in the workload at
-the typical corner (35.7 mA per rail).
+chip's supply to every cell. This level's share was measured in run 010
+with every TopMetal1 stripe fed along its full length, at 43.0 mW in the
+workload at the typical corner (35.9 mA per rail).
 
 The measured drop and what it leaves to the chip are given below.
 
-.. list-table:: Static drop of run 008 after the ECO
+.. list-table:: Static drop of run 010 after the ECO
    :header-rows: 1
 
    * - Rail
@@ -718,12 +719,12 @@ The measured drop and what it leaves to the chip are given below.
      - Left to the chip
    * - ``VDD``
      - 36 mV (3%)
-     - 0.84 mV (0.07%)
+     - 0.76 mV (0.06%)
      - 35.2 mV
    * - ``VSS``
      - 36 mV (3%)
-     - 0.83 mV (0.07%)
-     - 35.2 mV
+     - 0.88 mV (0.07%)
+     - 35.1 mV
 
 The chip's drop down to the stripes adds to the block's. A stripe fed only
 at the north and south edges of the block adds an estimated 2.0 mV at its
@@ -734,26 +735,23 @@ straps across the block.
 8 Scan
 ======
 
-All 6,054 flip-flops of run 008 are on 16 chains. Chain i runs from
+All 5,969 flip-flops of run 010 are on 16 chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
 clock. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``, because
 no chain mixes the two domains. No chain ends on the first stage of a
 synchronizer, and no chain holds more than 800 flip-flops.
 
-The chains of run 008 are listed below.
+The chains of run 010 are listed below.
 
-.. list-table:: Scan chains of run 008
+.. list-table:: Scan chains of run 010
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0, 3, 6, 9, 12
+   * - 0 to 14
      - ``clk``
-     - 388
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - ``clk``
-     - 389
+     - 383
    * - 15
      - ``pclk``
      - 224
@@ -782,8 +780,9 @@ The modes are set by two static pins, as the table below shows.
 In ``shift`` the reset synchronizers are bypassed, so ``rst_n`` and
 ``presetn`` must be held high. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open while the chains shift. A full load or
-unload takes 389 cycles of ``clk`` and 224 of ``pclk``. ``scan_out[i]``
-shows the last flip-flop of chain i, and its reset value when it has one.
+unload takes 383 cycles of ``clk`` and 224 of ``pclk`` (run 010).
+``scan_out[i]`` shows the last flip-flop of chain i, and its reset value
+when it has one.
 The two clocks may be skewed by the tester, because the chains never cross
 domains. Only ``shift`` is constrained and simulated at this level. The
 scan shift simulation flushed all 16 chains of run 008. A capture mode
@@ -793,13 +792,14 @@ scan shift simulation flushed all 16 chains of run 008. A capture mode
 ==================
 
 The block holds only the filler cells ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (256,844 cells over 907,349 um2 in run 008). Decap cells
+``sg13g2_fill_2`` (257,870 cells over 911,088 um2 in run 010). Decap cells
 are left out, because they break the kit's rule M1.b beside some cells. The
 block has no metal or active fill, and sign-off's DRC did not check
 density, so the block's density is not known to meet the kit's rules. The
 chip's fill and its density check must cover the block's area. The
-TopMetal1 stripes cover 5.8% of the block, against a minimum density of 25%
-for TopMetal1 in the kit's technology LEF, and TopMetal2 is empty.
+TopMetal1 stripes cover 5.9% of the block in run 010, against a minimum
+density of 25% for TopMetal1 in the kit's technology LEF, and TopMetal2 is
+empty.
 
 10 Register File Timing
 =======================
@@ -807,9 +807,9 @@ for TopMetal1 in the kit's technology LEF, and TopMetal2 is empty.
 The bit-count file holds 960 storage flip-flops, written by the 16 trial
 lanes and read through the selector's five ports. Its routed slack on
 sign-off's slow extraction in ``func`` mode is given below by port group
-(run 008 after the ECO).
+(run 010 after the ECO).
 
-.. list-table:: Bit-count file slack of run 008, slow corner (ns)
+.. list-table:: Bit-count file slack of run 010, slow corner (ns)
    :header-rows: 1
 
    * - Group
@@ -818,106 +818,146 @@ sign-off's slow extraction in ``func`` mode is given below by port group
      - Worst hold
    * - lane 0
      - 65
-     - 2.868
-     - 0.751
+     - 2.728
+     - 0.901
    * - lane 1
      - 65
-     - 2.940
-     - 0.918
+     - 3.254
+     - 0.912
    * - lane 2
      - 65
-     - 1.475
-     - 0.765
+     - 2.010
+     - 0.980
    * - lane 3
      - 65
-     - 2.693
-     - 0.594
+     - 3.313
+     - 1.005
    * - lane 4
      - 65
-     - 2.811
-     - 0.658
+     - 2.251
+     - 0.837
    * - lane 5
      - 65
-     - 2.306
-     - 0.958
+     - 3.132
+     - 1.111
    * - lane 6
      - 65
-     - 1.227
-     - 0.716
+     - 2.257
+     - 0.943
    * - lane 7
      - 65
-     - 2.594
-     - 0.734
+     - 2.051
+     - 1.007
    * - lane 8
      - 65
-     - 1.770
-     - 0.753
+     - 2.085
+     - 0.704
    * - lane 9
      - 65
-     - 2.284
-     - 0.738
+     - 2.437
+     - 0.845
    * - lane 10
      - 65
-     - 1.990
-     - 0.981
+     - 2.430
+     - 0.736
    * - lane 11
      - 65
-     - 2.545
-     - 0.929
+     - 2.473
+     - 1.055
    * - lane 12
      - 65
-     - 2.595
-     - 0.751
+     - 2.728
+     - 0.833
    * - lane 13
      - 65
-     - 1.785
-     - 0.796
+     - 2.249
+     - 0.789
    * - lane 14
      - 65
-     - 2.509
-     - 0.720
+     - 2.910
+     - 0.666
    * - lane 15
      - 65
-     - 2.428
-     - 0.813
+     - 2.841
+     - 0.968
    * - read port 0
      - 12
-     - 4.944
-     - 0.936
+     - 5.085
+     - 0.891
    * - read port 1
      - 12
-     - 5.041
-     - 0.957
+     - 5.178
+     - 1.011
    * - read port 2
      - 12
-     - 4.949
-     - 0.992
+     - 5.063
+     - 0.863
    * - read port 3
      - 12
-     - 4.741
-     - 1.057
+     - 4.838
+     - 0.978
    * - read port 4
      - 12
-     - 4.653
-     - 0.986
+     - 5.081
+     - 1.040
 
-The 960 storage flip-flops see ``clk`` from 1.848 to 2.091 ns after the
-pin, a skew of 0.243 ns (run 008).
+The 960 storage flip-flops see ``clk`` from 1.786 to 2.108 ns after the
+pin, a skew of 0.321 ns (run 010). They hold both the earliest and the
+latest ``clk`` sink of the block.
 
-11 Open Items
+11 Throughput and Latency
+=========================
+
+The segment rate and the latency are measured by the ``workload`` run of the
+main testbench, eight segments in a sustained run with the input at full
+rate and ``dif_ready`` held high (Turnstone-DVE specification, section 2.3).
+The rate is the mean spacing of segment ends at the output. At 16 lanes the
+trial takes one pass (P = 1), so the latency limit is 9,000 + 1,920 x (1 -
+2) = 7,080 cycles. Sign-off ran the test on the RTL and on the final
+netlist. The netlist ran four times, once with every register starting at 1
+and three times from random starting states.
+
+The figures of run 010 are given below in cycles of ``clk``.
+
+.. list-table:: Segment rate and latency of run 010 (cycles)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - RTL
+     - Final netlist
+   * - Segment spacing
+     - 7,100
+     - 2,906
+     - 2,906
+   * - Latency
+     - 7,080
+     - 6,292
+     - 6,292
+   * - Trial passes
+     -
+     - 1
+     - 1
+
+All four runs of the final netlist gave the figures of the RTL. At 115 MHz
+a segment spacing of 2,906 cycles is 25.3 us.
+
+12 Open Items
 =============
 
-The block is not signed off. These points remain open at run 008:
+The block is not signed off. These points remain open at run 010:
 
 * The register-by-register RTL comparison of the sign-off fails through a
-  fault of the check. A cycle-by-cycle comparison of the RTL and the
-  synthesized netlist at every output port stands in for it, and it also
-  holds the netlist to the register-map checks of the main testbench's
-  ``commits`` run. It leaves out test and scan mode, the testbench's
-  protocol monitors and the workload figures on the netlist, and the
-  ``BUSY`` polls and status checks inside the shared core reset steps read
-  the RTL only. It runs on the synthesized netlist only, and an equivalence
-  proof links that netlist to the final one.
+  fault of the check. In run 010 it leaves 120 of 6,217 registers unproved,
+  every one fed by the four DCT registers (``choice[0]`` of ``sums[0]`` and
+  ``sums[4]`` in both passes) that synthesis ties to 1. A cycle-by-cycle
+  comparison of the RTL and the synthesized netlist at every output port
+  stands in for it, and it also holds the netlist to the register-map checks
+  of the main testbench's ``commits`` run. It leaves out test and scan mode,
+  the testbench's protocol monitors and the workload figures on the netlist,
+  and the ``BUSY`` polls and status checks inside the shared core reset
+  steps read the RTL only. It runs on the synthesized netlist only, and an
+  equivalence proof links that netlist to the final one.
 * At power-up the classifier's ``exceeded`` and ``activity`` registers,
   which have no reset, resolve to class 3 in the RTL but stay unknown in the
   netlist. A gate-level simulation of the chip will see unknown values on
@@ -928,13 +968,13 @@ The block is not signed off. These points remain open at run 008:
   length (section 7). The chip's drop down to the stripes adds to it.
 * The timing models have one clock-to-output arc for each output, taken
   from the latest path, and it serves the chip's hold checks as well. In
-  run 008 the earliest output comes before the model's figure by up to
-  1.06 ns at the slow corner and 0.42 ns at the fast corner on
-  ``mb_ready``, and by 0.01 to 0.07 ns on the other outputs. The chip's
+  run 010 the earliest output comes before the model's figure by up to
+  1.06 ns at the slow corner and 0.41 ns at the fast corner on
+  ``mb_ready``, and by 0.010 to 0.065 ns on the other outputs. The chip's
   hold checks on the block's outputs are optimistic by that much and must
   be confirmed by flat timing with ``dve.v`` and the extractions.
 * The timing models and their check cover ``func`` mode only. The check
-  compares the arcs of each port with its own clock. In run 008 no port has
+  compares the arcs of each port with its own clock. In run 010 no port has
   an arc to the other clock.
 * The timing models carry ``VDD`` and ``VSS`` as plain input pins without
   timing, not as supply pins.
