@@ -58,7 +58,7 @@ report that covers the row.
        with free space and pad bytes as zeros.
      - Bench run flat_first, all 20 beats of each payload, on RTL and on
        the netlists.
-     - passes on the RTL and on both netlists of runs 007 and 008 (sign-off ``gatesim``)
+     - passes on the RTL and on both netlists of runs 007, 008 and 010 (sign-off ``gatesim``)
    * - R4
      - A caption edge (16 against 235) gives a weighted AC coefficient near
        389. With thresholds that place the block in class 2 and QNO 15
@@ -138,7 +138,7 @@ report that covers the row.
        at most 8 below it, and small gated banks.
      - Trial clock tree on the first placed database and the clock script
        on the routed database, insertion delay and skew at the slow corner.
-     - passes on the routed database of run 008 after the ECO: 2.094 ns and 0.329 ns with sign-off's slow extraction (run 007: 2.130 ns and 0.322 ns)
+     - passes on the routed database of run 010 after the ECO: 2.108 ns and 0.321 ns with sign-off's slow extraction (run 008: 2.094 ns and 0.329 ns)
    * - C1
      - Bit counts leave out the end-of-block codes. A macroblock that codes
        no pair under a QNO keeps the count of the previous segment, so a

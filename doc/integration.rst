@@ -911,9 +911,10 @@ latest ``clk`` sink of the block.
 The segment rate and the latency are measured by the ``workload`` run of the
 main testbench, eight segments in a sustained run with the input at full
 rate and ``dif_ready`` held high (Turnstone-DVE specification, section 2.3).
-The rate is the mean spacing of segment ends at the output. At 16 lanes the
-trial takes one pass (P = 1), so the latency limit is 9,000 + 1,920 x (1 -
-2) = 7,080 cycles. Sign-off ran the test on the RTL and on the final
+The rate is the mean spacing of segment ends at the output. The latency
+limit is 9,000 cycles at two trial passes, with 1,920 more for each further
+pass. At 16 lanes the trial takes one pass (P = 1), so the limit stays at
+9,000 cycles. Sign-off ran the test on the RTL and on the final
 netlist. The netlist ran four times, once with every register starting at 1
 and three times from random starting states.
 
@@ -931,7 +932,7 @@ The figures of run 010 are given below in cycles of ``clk``.
      - 2,906
      - 2,906
    * - Latency
-     - 7,080
+     - 9,000
      - 6,292
      - 6,292
    * - Trial passes

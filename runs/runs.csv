@@ -11,3 +11,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-row-halo eco,eco,0.858,0.00,0.042,0,0,1338491
 009-register-pairing base,final,0.695,0.00,-0.001,0,not run,1334630
 009-register-pairing eco,eco (stopped: shift removal),0.562,0.00,-0.004,0,not run,
+010-release base,final,0.753,0.00,-0.008,0,not run,1334670
+010-release eco,eco,0.593,0.00,0.035,0,0,1334751

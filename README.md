@@ -6,66 +6,90 @@ at 115 MHz. It takes shuffled 4:1:1 macroblocks on a 32-bit stream,
 transforms each segment of five macroblocks, measures its code size under
 all 16 quantization numbers in 16 trial lanes, and codes it into five
 77-byte payloads with the finest numbers that fit. The block holds six
-SRAM macros and about 31,000 standard cells.
+SRAM macros and about 30,000 standard cells.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed GDS of run 008 after the ECO stage
-(`runs/008-row-halo.rst`), drawn by `scripts/layout_picture.py`. The
-input buffers stand at the west end, the coefficient buffers in the middle
-and the segment buffers at the east end, A buffers along the north edge and
-B buffers along the south.
+The picture shows the routed GDS of run 010 after the ECO stage
+(`runs/010-release.rst`), drawn by `scripts/layout_picture.py`. The input
+buffers stand at the west end, the coefficient buffers in the middle and
+the segment buffers at the east end, A buffers along the north edge and B
+buffers along the south.
 
 ## Targets and results
 
-The table below compares the targets of the specification with the
-figures measured so far. Each figure names its run and commit.
+The table below compares the targets of the specification with run 010,
+`make signoff` from a clean checkout of commit 44e5798. Every figure comes
+from that run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured in run 010 | Source |
 |---|---|---|---|
-| Segment period, sustained eight-segment run | at most 7,100 cycles | 2,906 cycles | bench `workload`, cb4937d |
-| Latency, last input beat to first output word | at most 9,000 cycles | 6,292 cycles | bench `workload`, cb4937d |
-| Synthesized cells | about 31,000 | 38,460 (30,268 without ABC buffers) | run 008, 9576f18 |
-| Setup slack, func, slow corner, 8.695 ns, 5% OCV | at least 0 | +0.858 ns (shift +7.677 ns) | run 008 ECO, 9576f18 |
-| Hold slack, slow and fast corners, both modes | at least 0 | +0.042 ns (func and shift, fast); `rst_n` removal +0.021 ns (shift, fast) | run 008 ECO, 9576f18 |
-| Utilization after scan, before the clock tree | 53% | 53.0% | runs/003, f6be82c |
-| Clock insertion delay at slow | at most 2.7 ns | 2.094 ns | run 008 ECO, clock script |
-| Clock skew at slow | at most 0.6 ns | 0.329 ns | run 008 ECO, clock script |
-| Static IR drop per rail | at most 3% | 0.07% (fed over every TopMetal1 pin) | run 008 ECO, sign-off `ir` |
-| Power in the workload | | 42.8 mW | run 008 ECO, sign-off `power` |
-| DRC, LVS | clean | 0 DRC markers with the kit's extra rules (862 rules), LVS clean | run 008 ECO, 9576f18 |
+| Segment period, sustained eight-segment run | at most 7,100 cycles | 2,906 cycles on the RTL and on the final netlist | sign-off `bench` and `gatesim`, run `workload` |
+| Latency, last input beat to first output word | at most 9,000 cycles at 8 lanes, 1,920 more per further trial pass | 6,292 cycles at 16 lanes (one trial pass) | sign-off `bench` and `goals` |
+| Die area | at most 2,292,607 um2 | 2,292,607 um2 (1,913.28 x 1,198.26 um) | sign-off `goals` |
+| Synthesized cells | about 31,000 | 37,792 (29,740 without buffers and ties) | sign-off `size` |
+| Utilization after scan, before the clock tree | 53% | 53.8% (cells 660,578 um2, SRAMs 558,622 um2) | floorplan check on the placed database |
+| Setup slack, 8.695 ns, 5% OCV | at least 0 | +0.593 ns (func, slow); shift +7.760 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.035 ns (func and shift, fast); removal +0.238 ns (shift, fast) | sign-off `slack` |
+| Clock insertion delay at slow | at most 2.7 ns | 2.108 ns | clock script |
+| Clock skew at slow | at most 0.6 ns | 0.321 ns | clock script |
+| Static IR drop per rail | at most 3% | 0.06% VDD, 0.07% VSS (fed over every TopMetal1 pin) | sign-off `ir` |
+| Power in the workload | | 43.0 mW | sign-off `power` |
+| DRC, LVS | clean | DRC clean with the kit's extra rules, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| Scan | every flop on a chain | 16 chains, 5,969 flops, all flushed | scan shift simulation |
 
-The die is 1,913.28 x 1,198.26 um (2.293 mm2) with a core of 1,903.68 x
-1,190.70 um. The block is flat, so flat timing across a hierarchy does not
-apply.
+The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Status
 
-The design is not signed off. Run 008 (`runs/008-row-halo.rst`) is `make
-signoff` from a clean checkout: the frozen RTL through the whole flow, the
-ECO stage and the sign-off of the ECO database. Every check of the sign-off
-passes except the register-by-register RTL comparison (`rtl`), which stays
-open in `signoff/pending` as a fault of the check (a `tool:` row). It finds
-no partner for RTL registers whose namesakes stand in the netlist, and
-signoff 1.6d gave the same counts again. `scripts/rtl_lockstep.sh`
-(`make rtl-lockstep`) stands in for it: the RTL and the synthesized netlist
-run side by side under every run of the main bench and are compared at
-every output port each cycle. `equiv` proves the final netlist equal to
-the synthesized one. DRC with the kit's extra rules is clean since the rows
-under and over the segment buffers were cut (run 007 had one NW.b1 error).
+The design is not signed off. Run 010 (`runs/010-release.rst`) gives
+SIGNOFF OPEN: 29 checks pass, and the register-by-register RTL comparison
+(`rtl`) is open on its pending row.
 
-The first sign-off run of run 008 failed only because the pending list
-still held the DRC row, so make stopped before the project's scripts. The
-row was removed and the sign-off ran again on the same databases at commit
-81b7fdb: SIGNOFF OPEN, 29 checks passed and `rtl` open on its pending row.
-The project's own scripts, run by their Makefile commands, passed on the
-ECO database: scan shift through all 16 chains, the four-state check, the
-clock script, the register file's report and the lockstep comparison.
+| Pending row | Figure in run 010 | Cause |
+|---|---|---|
+| `dve:rtl:*` | 4 RTL registers without a partner, 120 of 6,217 next states unproved; ports, outputs, clocks, resets and SRAM inputs pass | fault of the check (`tool:`): it cannot pair a register that synthesis replaces by its constant. `choice[0]` of `sums[0]` and `sums[4]` in both DCT passes has no reset and takes 1 on every clock. Keeping the four flops would need `opt -keepdc` throughout synthesis, about 200 flops and 2,100 cells added only for the check |
+
+`scripts/rtl_lockstep.sh` (`make rtl-lockstep`) stands in for the row. It
+runs the RTL and the synthesized netlist side by side under every run of
+the main bench (345,019 cycles in run 010), compares every output port each
+cycle, and holds the netlist to the register-map checks of the bench's
+`commits` run. `equiv` proves the final netlist equal to the synthesized
+one, and `gatesim` runs the bench on both netlists. Run 009
+(`runs/009-register-pairing.rst`) traces the comparison's earlier 194
+unpaired registers to two synthesis steps, which the flow now leaves out.
+
+The project's own scripts passed on run 010's ECO database, run by `make
+signoff`: the scan shift simulation through all 16 chains, the four-state
+check, the floorplan check, the clock script, the register file's report,
+the lockstep comparison and the views check.
 
 RTL freeze is declared: `rtl/` is frozen as it stands at commit c5a8f7d, its
 last change. Any later change to the RTL is made as an ECO on the routed
-database, with the RTL change kept as a patch. The bench, the model and the
-flow may still change.
+database, with the RTL change kept as a patch.
+
+## Release 1.0
+
+Release 1.0 is run 010's database, built by `make signoff` from commit
+44e5798. The commits after it add the run's records and documents, and a
+lockstep self-test that no longer depends on the mapped gate of one flop
+(`make rtl-lockstep-bad`, which `make signoff` does not run); they change
+no input of the flow or the sign-off. `make views` writes the hand-off
+views of the final ECO database into `build/views/`, and `make
+views-check` reads them back and compares the timing models with flat
+timing of the routed block (`make signoff` runs both):
+
+| View | Content |
+|---|---|
+| `dve.gds` | merged layout with the six SRAMs |
+| `dve.lef` | abstract: signal pins on their edges, supply pins on TopMetal1, Metal1 to Metal5 and TopMetal1 obstructed, TopMetal2 free |
+| `dve_slow.lib`, `dve_fast.lib` | timing models in `func` mode at the slow and fast corners |
+| `dve.v`, `dve_pwr.v` | final netlist, and the same with supply connections for the chip's LVS |
+| `dve_slow.spef`, `dve_fast.spef` | sign-off's extraction at the slow and fast corners |
+| `dve_func.sdc`, `dve_shift.sdc` | constraints with port delays resolved to numbers |
+
+`doc/integration.rst` is written for the chip integrator: views, pins,
+clocks, resets, port budgets, supply, scan, fill and the open items.
 
 ## Using the repository
 
@@ -89,11 +113,12 @@ four-state reset check, takes the flow through global placement, and runs
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, into `build/flow/results/ihp-sg13g2/dve/base` |
 | `make eco` | sign-off's extraction of the routed block, then the ECO stage (`flow/eco.sh`) into flow variant `eco` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed database, and the same on a damaged copy, which must fail |
 | `make scan-shift` | the scan shift simulation of every chain on the ECO database |
-| `make clock-report`, `make bitcount-report` | insertion delay and skew, and the register file's slack by port group, on sign-off's slow extraction |
-| `make rtl-lockstep`, `make rtl-lockstep-bad` | the RTL and the synthesized netlist compared cycle by cycle, and the same on a damaged netlist, which must fail |
-| `make signoff` | every stage to GDS and the ECO, then the whole sign-off and the project's own checks |
+| `make clock-report`, `make bitcount-report` | insertion delay and skew of both clocks at slow and fast, and the register file's slack by port group, on sign-off's extraction |
+| `make rtl-lockstep`, `make rtl-lockstep-bad` | the RTL and the synthesized netlist compared cycle by cycle with the register-map checks, and the same on two damaged netlists, which must fail |
+| `make views`, `make views-check`, `make views-check-bad` | the hand-off views, their read-back check, and the check on an abstract without one pin, which must fail |
+| `make signoff` | every stage to GDS and the ECO, then the whole sign-off, the project's own checks and the views |
 
 `build/` may be a link to a folder outside the checkout.
 
@@ -101,13 +126,13 @@ four-state reset check, takes the flow through global placement, and runs
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface document and the review table |
+| `doc/` | the specification, the interface document, the integration notes and the review table |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/` | the self-checking testbench, the lockstep bench of RTL and netlist, the four-state check and the scan bench |
 | `tests/cases/` | generated test inputs and expected results |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | flow settings and hooks: synthesis names, floorplan, pins, power grid, scan, clock tree, routing, the ECO stage |
+| `flow/` | flow settings and hooks: synthesis, floorplan, pins, power grid, scan, clock tree, routing, final report, the ECO stage and the views |
 | `scripts/` | the project's own checks and reports |
 | `tests/faults/` | faults planted by sign-off's `faults` check |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -116,25 +141,37 @@ four-state reset check, takes the flow through global placement, and runs
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/008-row-halo.rst` describes the run behind it. The surviving mutants
+`runs/010-release.rst` describes the run behind it. The surviving mutants
 of the default draw, and why no port shows them, are listed in
 `tb/mutants.rst`. Further open points:
 
-- The register-by-register RTL comparison of the sign-off fails through
-  a fault of the check (see Status). The lockstep comparison that stands in
-  leaves out test and scan mode, the register-map checks of the main
-  bench's `commits` run (read-back patterns, error offsets, writes to
-  read-only registers) and the bench's protocol monitors, and it runs on
-  the synthesized netlist only. `equiv` links that netlist to the final one.
+- The lockstep comparison that stands in for the register comparison holds
+  `test_mode` and `scan_en` at 0 and does not compare `scan_out`, so test
+  and scan mode rest on the scan shift simulation. The bench's protocol
+  monitors (`mb_ready` during reset and configuration, `dif_valid` during
+  reset, `dif_` data held while `dif_ready` is low, `apb_ready` during APB
+  reset) do not run in it, the BUSY polls and the status checks inside the
+  shared core-reset steps read only the RTL, and the workload figures are
+  not checked on the netlist. It runs on the synthesized netlist, which
+  `equiv` links to the final one.
 - At power-up `dve_class` resolves the unknown `exceeded` and `activity`
   registers, which have no reset, to class 3 in the RTL, while the netlist
-  keeps them unknown. The lockstep comparison shows it on the coefficient
-  buffers' `A_DIN` and `A_BM` in two cycles after reset, while those macros
-  are disabled, so it compares the SRAM data and mask pins only while the
-  macro writes.
+  keeps them unknown. The lockstep comparison therefore compares the SRAM
+  data and mask pins only while the macro writes.
+- Only the shift mode of scan is constrained and simulated. A capture mode
+  with `test_mode` high and `scan_en` low has no constraints.
 - Sign-off's DRC notes that it did not check density. The block holds no
   metal or active fill beyond the flow's filler cells, so its density is
-  not known to meet the kit's rules.
+  not known to meet the kit's rules. Fill is the chip's.
+- The timing models have one clock-to-output arc for each output, from the
+  latest path, so the chip's hold checks on the block's outputs are
+  optimistic (by up to 1.06 ns on `mb_ready` at slow in run 010's views).
+  They carry no derate or uncertainty, cover the func mode only, and give
+  `VDD` and `VSS` as plain pins.
+- The flow repairs hold on estimated parasitics, which load the SRAM input
+  nets at about twice their extracted value, so the 0.15 ns margin of the
+  repair shrinks on the routed block (`runs/009-register-pairing.rst`).
+  The ECO stage repairs what is left on sign-off's extraction.
 - The ECO stage reroutes every port net and the whole clock trunk, since
   the router broke those nets when it reworked their neighbourhood. Its own
   open-net check reads its nominal extraction, so sign-off's `parasitics`
