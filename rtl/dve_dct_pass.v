@@ -114,7 +114,8 @@ module dve_dct_pass #(
 
   // The sign and product choice of every sum are decoded one stage ahead
   // and registered with the products, to keep the decode and its fanout out
-  // of the accumulator path.
+  // of the accumulator path. A decode bit that is the same for every
+  // position and mode of its frequency is that constant, not a register.
   wire pairs = (COLUMN != 0) & mode;
 
   reg last;
@@ -133,26 +134,73 @@ module dve_dct_pass #(
 
   wire [8*RESULT-1:0] bank_values;
 
+  // Sign and product choice of one element, as {negative, choice}: bit 7
+  // is the sign, and bits 6:0 pick 400, 784, 1138, 1703, 1892, 2009 and
+  // 1448, from bit 6 down.
+  function [7:0] decode;
+    input       paired;
+    input [2:0] frequency;
+    input [2:0] element;
+    reg signed [11:0] factor;
+    reg        [11:0] magnitude;
+    begin
+      factor    = constant(paired, frequency, element);
+      magnitude = factor[11] ? -factor : factor;
+      decode    = {factor[11],
+                   magnitude == 12'd400,
+                   magnitude == 12'd784,
+                   magnitude == 12'd1138,
+                   magnitude == 12'd1703,
+                   magnitude == 12'd1892,
+                   magnitude == 12'd2009,
+                   magnitude == 12'd1448};
+    end
+  endfunction
+
+  // Bits of the decode that take one value for every position and mode of
+  // a frequency. The row pass has one mode; the column pass two.
+  function [7:0] fixed_bits;
+    input [2:0] frequency;
+    integer pairs_mode;
+    integer element;
+    begin
+      fixed_bits = 8'hff;
+      for (pairs_mode = 0; pairs_mode < ((COLUMN != 0) ? 2 : 1); pairs_mode = pairs_mode + 1)
+        for (element = 0; element < 8; element = element + 1)
+          fixed_bits = fixed_bits & ~(decode(pairs_mode[0], frequency, element[2:0])
+                                      ^ decode(1'b0, frequency, 3'd0));
+    end
+  endfunction
+
   genvar frequency;
+  genvar decode_bit;
 
   generate
     for (frequency = 0; frequency < 8; frequency = frequency + 1) begin : sums
-      wire signed [11:0] factor    = constant(pairs, frequency, position);
-      wire        [11:0] magnitude = factor[11] ? -factor : factor;
+      localparam [7:0] FIXED       = fixed_bits(frequency);
+      localparam [7:0] FIXED_VALUE = decode(1'b0, frequency, 3'd0);
 
-      reg       negative;
-      reg [6:0] choice;
+      // A bit that varies with position or mode is registered with the
+      // products; a bit that doesn't is a constant of the frequency.
+      wire [7:0] element_decode = decode(pairs, frequency, position);
+      wire [7:0] product_decode;
 
-      always @(posedge product_clock) begin
-        negative <= factor[11];
-        choice   <= {magnitude == 12'd400,
-                     magnitude == 12'd784,
-                     magnitude == 12'd1138,
-                     magnitude == 12'd1703,
-                     magnitude == 12'd1892,
-                     magnitude == 12'd2009,
-                     magnitude == 12'd1448};
+      for (decode_bit = 0; decode_bit < 8; decode_bit = decode_bit + 1) begin : decode_bits
+        if (FIXED[decode_bit]) begin : fixed
+          assign product_decode[decode_bit] = FIXED_VALUE[decode_bit];
+        end
+        else begin : staged
+          reg stage;
+
+          always @(posedge product_clock)
+            stage <= element_decode[decode_bit];
+
+          assign product_decode[decode_bit] = stage;
+        end
       end
+
+      wire       negative = product_decode[7];
+      wire [6:0] choice   = product_decode[6:0];
 
       wire signed [SUM-1:0] term = ({SUM{choice[0]}} & product_1448)
                                  | ({SUM{choice[1]}} & product_2009)

@@ -64,9 +64,16 @@ signoff`: the scan shift simulation through all 16 chains, the four-state
 check, the floorplan check, the clock script, the register file's report,
 the lockstep comparison and the views check.
 
-RTL freeze is declared: `rtl/` is frozen as it stands at commit c5a8f7d, its
-last change. Any later change to the RTL is made as an ECO on the routed
-database, with the RTL change kept as a patch.
+RTL freeze is declared: `rtl/` was frozen at commit c5a8f7d. One change
+was made after it, for release 1.1, and its reason is a report: run 010's
+`rtl` check listed four registers as only in the RTL (`choice[0]` of
+`sums[0]` and `sums[4]` in both DCT passes, in its `points.txt`), because
+their input is 1 for every position and mode and no netlist has ever held
+them. In `rtl/dve_dct_pass.v`, every sign or product-choice bit that takes
+one value for every position and mode of its frequency is now that
+constant, not a register (64 bits over the two passes, four of them those
+registers). The datapath and its pipeline are unchanged. Release 1.1 is a
+full run from the changed RTL, so no ECO patch is kept for it.
 
 ## Release 1.0
 
