@@ -139,13 +139,16 @@ signoff: eco
 VIEWS              ?= build/views
 SIGNOFF_PARASITICS ?= build/signoff/dve/parasitics
 
-VIEW_FILES = dve.gds dve.lef dve.v dve_pwr.v dve_slow.lib dve_fast.lib \
-             dve_slow.spef dve_fast.spef dve_func.sdc dve_shift.sdc model_table.txt
-VIEW_ENV   = DVE_DB=$(ECO)/6_final.odb DVE_VIEWS=$(VIEWS) \
-             DVE_PARASITICS=$(SIGNOFF_PARASITICS)
+VIEW_MODELS = $(foreach mode,func shift,$(foreach corner,slow fast,\
+                dve_$(mode)_$(corner).lib dve_$(mode)_$(corner)_early.lib))
+VIEW_FILES  = dve.gds dve.lef dve.v dve_pwr.v $(VIEW_MODELS) dve_slow.spef dve_fast.spef \
+              dve_func.sdc dve_shift.sdc model_table.txt
+VIEW_ENV    = DVE_DB=$(ECO)/6_final.odb DVE_VIEWS=$(VIEWS) \
+              DVE_PARASITICS=$(SIGNOFF_PARASITICS)
 
 .PHONY: views views-check views-check-bad
 
+# One session for each timing model, with only its own corner loaded.
 views:
 	mkdir -p $(VIEWS)
 	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -155,13 +158,16 @@ views:
 	$(VIEW_ENV) DVE_VIEW=layout $(OPENROAD) flow/views.tcl
 	$(VIEW_ENV) DVE_VIEW=sdc DVE_MODE=func $(OPENROAD) flow/views.tcl
 	$(VIEW_ENV) DVE_VIEW=sdc DVE_MODE=shift $(OPENROAD) flow/views.tcl
-	$(VIEW_ENV) DVE_VIEW=model DVE_CORNER=slow $(OPENROAD) flow/views.tcl
-	$(VIEW_ENV) DVE_VIEW=model DVE_CORNER=fast $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_MODE=func DVE_CORNER=slow $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_MODE=func DVE_CORNER=fast $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_MODE=shift DVE_CORNER=slow $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) DVE_VIEW=model DVE_MODE=shift DVE_CORNER=fast $(OPENROAD) flow/views.tcl
 
 views-check:
 	$(VIEW_ENV) FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) scripts/check_views.sh
 
-# A copy of the abstract without one pin must fail the check.
+# An abstract without one pin and an early model with one arc too late
+# must each fail the check on its own damage.
 views-check-bad:
 	$(VIEW_ENV) FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) scripts/check_views.sh --break; \
 	  test $$? -eq 1

@@ -40,10 +40,15 @@ The views are listed below.
        a copy of the ECO stage's GDS
    * - ``dve.lef``
      - abstract (section 2.2)
-   * - ``dve_slow.lib``
-     - timing model in ``func`` mode at the slow corner (1.08 V, 125 C)
-   * - ``dve_fast.lib``
-     - timing model in ``func`` mode at the fast corner (1.32 V, -40 C)
+   * - ``dve_func_slow.lib``, ``dve_func_fast.lib``
+     - late timing models in ``func`` mode at the slow corner (1.08 V,
+       125 C) and the fast corner (1.32 V, -40 C)
+   * - ``dve_func_slow_early.lib``, ``dve_func_fast_early.lib``
+     - early timing models in ``func`` mode at the slow and fast corners
+   * - ``dve_shift_slow.lib``, ``dve_shift_fast.lib``
+     - late timing models in ``shift`` mode at the slow and fast corners
+   * - ``dve_shift_slow_early.lib``, ``dve_shift_fast_early.lib``
+     - early timing models in ``shift`` mode at the slow and fast corners
    * - ``dve.v``
      - netlist of the routed block without supply pins
    * - ``dve_pwr.v``
@@ -78,19 +83,77 @@ layout.
 2.3 Timing Models
 -----------------
 
-Each model is written by ``write_timing_model`` with only its own corner's
-Liberty (standard cells and SRAMs) and sign-off's extraction loaded. The
-constraints are those of ``func`` mode, except that the clock ports ``clk``
-and ``pclk`` get no driving cell. A driver on a clock port would be counted
-into every arc and again by the chip's own clock driver. The data inputs
-keep the ``sg13g2_buf_2`` driving cell of the constraints, so the input
-arcs contain the delay of that driver into the pin.
+Each mode and corner has a late and an early model. The chip reads both
+into the same corner, the late model for its max paths and the early model
+for its min paths:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max dve_func_slow.lib
+   read_liberty -corner slow -min dve_func_slow_early.lib
+   read_liberty -corner fast -max dve_func_fast.lib
+   read_liberty -corner fast -min dve_func_fast_early.lib
+
+The models serve the chip's checks as the table below shows.
+
+.. list-table:: Models by check
+   :header-rows: 1
+
+   * - Chip's check
+     - Mode
+     - Slow corner
+     - Fast corner
+   * - setup
+     - ``func``
+     - ``dve_func_slow.lib``
+     - ``dve_func_fast.lib``
+   * - hold
+     - ``func``
+     - ``dve_func_slow_early.lib``
+     - ``dve_func_fast_early.lib``
+   * - setup
+     - ``shift``
+     - ``dve_shift_slow.lib``
+     - ``dve_shift_fast.lib``
+   * - hold
+     - ``shift``
+     - ``dve_shift_slow_early.lib``
+     - ``dve_shift_fast_early.lib``
+
+The late model is written by ``write_timing_model`` with only its own
+corner's Liberty (standard cells and SRAMs) and sign-off's extraction
+loaded, so that no delay of the other corner enters it. The constraints are
+those of the mode, except that the clock ports ``clk`` and ``pclk`` get no
+driving cell. A driver on a clock port would be counted into every arc and
+again by the chip's own clock driver. The data inputs keep the
+``sg13g2_buf_2`` driving cell of the constraints, so the input arcs contain
+the delay of that driver into the pin.
 
 Note that the extraction is read a second time after the constraints. The
 timer keeps the reduced nets that the clock arrivals of the constraints
 ask for, and a later ``set_load`` does not reach them. Without the second
 read the clock-to-output arcs at the slow corner came out 90 ps late
 (run 008).
+
+``write_timing_model`` takes each clock-to-output arc from the latest path
+to the output, and that arc would also serve the chip's min paths. The
+early model is therefore written in the same session as a copy of the late
+model. Its clock-to-output tables (``cell_rise`` and ``cell_fall`` of the
+``rising_edge`` arcs) are lowered by one amount at every load, so that each
+output and edge gives the earliest flat arrival at the 20 fF port load of
+the constraints. The lowering is the difference between the latest and the
+earliest arrival, corrected by the late arc's own error at that load (at
+most 2 ps on the database of run 010, section 2.5). The values are rounded
+down to the file's resolution of 10 fs and lowered by one step more, so
+that the early arc comes 10 to 20 fs before the flat arrival. The setup,
+hold, clock tree and transition tables are those of the late model. The
+early library's name ends in ``_early``, and its comment names
+``flow/views.tcl`` as its source.
+
+Liberty has no separate minimum clock-to-output arc that OpenSTA reads, so
+the early arcs stand in libraries of their own. OpenSTA takes only the
+first of two ``rising_edge`` timing groups between the same pins, and it
+ignores ``min_delay_flag``.
 
 Each model contains the arcs below.
 
@@ -100,11 +163,12 @@ Each model contains the arcs below.
    * - Arc
      - Content
    * - setup and hold
-     - from each data input to the rising edge of its clock, at the worst
-       bit of each edge
+     - from each data input to the rising edge of each clock whose
+       registers it reaches, at the worst bit of each edge
    * - clock to output
      - from the rising edge to each output, as a table over the load on the
-       output
+       output, from the latest path in the late model and the earliest path
+       in the early model
    * - clock tree path
      - the insertion delay of the clock at the registers, earliest and
        latest
@@ -112,15 +176,30 @@ Each model contains the arcs below.
 Every arc counts from the clock port. The chip must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes the clock
 tree path off every arc. The SRAMs are timed inside the block like any
-other cell, and the model has no SRAM pin.
+other cell, and the model has no SRAM pin. ``VDD`` and ``VSS`` are supply
+pins (``pg_pin``, ``primary_power`` and ``primary_ground``), with a
+``voltage_map`` of 1.08 V at the slow corner and 1.32 V at the fast corner
+for ``VDD`` and 0 V for ``VSS``.
 
 The models hold no derate and no clock uncertainty, since
 ``write_timing_model`` sets both aside. The chip must apply the 5% derates
-of the block's sign-off to the arcs of the model. ``scan_en`` and
-``test_mode`` are held at 0 in ``func`` mode, so they have no arcs, and
-``shift`` mode has no model. The resets ``rst_n`` and ``presetn`` have a
-setup arc from their maximum delay (section 5) and no hold arc. The limits
-of the models are listed in section 12.
+of the block's sign-off to the arcs of the model.
+
+``scan_en`` and ``test_mode`` are held at 0 in ``func`` mode, so they have
+no arcs in the ``func`` models. The resets ``rst_n`` and ``presetn`` have a
+setup arc from their maximum delay (section 5) and no hold arc in ``func``
+mode.
+
+The ``shift`` models are written at the 40 ns shift period with the
+constraints of ``shift`` mode, except that the two ``set_case_analysis``
+commands on ``scan_en`` and ``test_mode`` are left out. Case analysis would
+leave both pins without arcs, so the models leave them free, as the flow's
+scan-free timing does. Both pins therefore have setup and hold arcs to
+``clk`` and to ``pclk``. The resets ``rst_n`` and ``presetn`` carry the
+input delays of ``shift`` mode and have setup and hold arcs to their own
+clocks. Since ``test_mode`` is free, these arcs cover the paths through the
+synchronizers and through their bypass alike. The chip's flat timing in
+``shift`` mode still holds both pins at 1 with ``dve_shift.sdc``.
 
 2.4 Resolved Constraints
 ------------------------
@@ -130,50 +209,68 @@ of the models are listed in section 12.
 loaded. Unlike the block's own SDC files, they need none of sign-off's
 SDC procedures. Every port delay is a plain number, counted from a
 ``-reference_pin`` register whose clock arrival is nearest the mean at
-both corners. A header names the database and the commit from which the
-files were resolved.
+both corners. A header names the commit, the database and the extraction
+folder from which the files were resolved, with paths relative to the
+repository root.
 
 2.5 Model Check
 ---------------
 
 ``make views-check`` reads the views back in OpenROAD and OpenSTA. It fails
-on any disagreement, on a missing file, on a record that it cannot parse,
-and on any error or warning of a reading session. It checks the following:
+on any disagreement, on a missing file, on a missing figure, on a record
+that it cannot parse, and on any error or warning of a reading session. It
+checks the following:
 
 * ``dve.gds`` and the extractions are copies of their sources, and
   ``dve.gds`` holds every SRAM of the netlist.
 * Every pin of ``dve.lef`` has the name, direction, layer and edge of the
   pin in the database. ``VDD`` and ``VSS`` are on TopMetal1 alone, and the
   obstructions are Metal1 to Metal5 and TopMetal1.
-* Both models, ``dve.v`` and ``dve_pwr.v`` have the ports, directions and
-  bus widths of the abstract, and ``dve_pwr.v`` adds ``VDD`` and ``VSS``.
+* All eight models, ``dve.v`` and ``dve_pwr.v`` have the ports, directions
+  and bus widths of the abstract. Every model carries ``VDD`` and ``VSS``
+  as supply pins, and ``dve_pwr.v`` adds them as ports.
+* Each mode's four models read in OpenROAD after the abstract, as the chip
+  reads them, and OpenROAD sees ``VDD`` as a power pin and ``VSS`` as a
+  ground pin.
 * Both resolved SDC files read on ``dve.v`` and create the clocks ``clk``
   and ``pclk``.
-* Every setup, hold and clock-to-output figure of the models is within
-  20 ps of flat timing of the ECO database with the same corner's
-  extraction.
+* In both modes and at both corners, every setup, hold and latest
+  clock-to-output figure of the late model is within 20 ps of flat timing
+  of the ECO database with the same corner's extraction.
+* Every earliest clock-to-output figure of the early model, for each
+  output and for a rise and a fall, is never later than the earliest flat
+  arrival and at most 20 ps before it.
 
-Flat timing uses the constraints of the model, with the derates and the
-clock uncertainty set aside, and measures each figure as the model does.
-Each model is read into a netlist of its own, with propagated clocks and
-the 20 fF load of section 6 on every output. The tolerance of 20 ps is
-less than half the 50 ps hold uncertainty of the constraints, so a model
-error that could use up the chip's hold margin fails the check.
-``make views-check-bad`` checks a copy of the views whose abstract lacks
-the pin ``mb_valid``, and passes only when the check rejects the copy for
-that pin.
+Flat timing uses the constraints of the model in its mode, with the
+derates and the clock uncertainty set aside, and measures each figure as
+the model does. Every port is timed against both clocks, so an arc to the
+other clock (``scan_en`` and ``test_mode`` in ``shift`` mode) is compared
+as well. The late and early models of a corner are read together into a
+netlist of their own, with propagated clocks and the 20 fF load of
+section 6 on every output. The tolerance of 20 ps is less than half the
+50 ps hold uncertainty of the constraints, so a model error that could use
+up the chip's hold margin fails the check. An early arc later than flat
+timing would make the chip's hold check optimistic, so it fails at any
+amount.
+
+``make views-check-bad`` checks two damaged copies of the views. In the
+first the abstract lacks the pin ``mb_valid``. In the second the early
+``func`` model at the slow corner gives ``mb_ready`` 100 ps after flat
+timing. The target passes only when the check rejects each copy and every
+failure that it reports names the damage of that copy.
 
 The check writes its table to ``build/views/model_table.txt``. Besides the
-figures below, it gives the flat figure with the 5% derates and the
-earliest output of every output group.
+figures below, it gives the flat figures with the 5% derates and the
+``shift`` figures of every port.
 
 .. BEGIN views-check table: copied from build/views/model_table.txt
 
-The model check of run 010 is given below. Each figure is that of the
-worst bit of the group in ns, counted from the clock port. The largest
-difference between a model and flat timing is 2 ps.
+The model check on the ECO database of run 010 is given below. Each figure
+is that of the worst bit of the group in ns, counted from the clock port.
+Every late figure is within 2 ps of flat timing, and every early clock to
+output lies 10 to 20 fs before the earliest flat arrival.
 
-.. list-table:: Timing models against flat timing, run 010 (ns)
+.. list-table:: Timing models against flat timing in func mode, run 010 database (ns)
    :header-rows: 1
 
    * - Ports
@@ -232,6 +329,13 @@ difference between a model and flat timing is 2 ps.
      - 4.578
      - 1.905
      - 1.906
+   * - ``mb_ready``
+     - ``clk``
+     - earliest out
+     - 3.156
+     - 3.156
+     - 1.360
+     - 1.360
    * - ``dif_data[31:0]``
      - ``clk``
      - clock to out
@@ -239,6 +343,13 @@ difference between a model and flat timing is 2 ps.
      - 3.057
      - 1.328
      - 1.328
+   * - ``dif_data[31:0]``
+     - ``clk``
+     - earliest out
+     - 2.343
+     - 2.343
+     - 1.021
+     - 1.021
    * - ``dif_valid``
      - ``clk``
      - clock to out
@@ -246,6 +357,13 @@ difference between a model and flat timing is 2 ps.
      - 2.699
      - 1.171
      - 1.171
+   * - ``dif_valid``
+     - ``clk``
+     - earliest out
+     - 2.609
+     - 2.609
+     - 1.124
+     - 1.124
    * - ``dif_last``
      - ``clk``
      - clock to out
@@ -253,6 +371,13 @@ difference between a model and flat timing is 2 ps.
      - 2.500
      - 1.094
      - 1.094
+   * - ``dif_last``
+     - ``clk``
+     - earliest out
+     - 2.420
+     - 2.420
+     - 1.048
+     - 1.048
    * - ``dif_ready``
      - ``clk``
      - setup
@@ -344,6 +469,13 @@ difference between a model and flat timing is 2 ps.
      - 1.567
      - 0.662
      - 0.662
+   * - ``apb_rdata[31:0]``
+     - ``pclk``
+     - earliest out
+     - 1.359
+     - 1.359
+     - 0.581
+     - 0.581
    * - ``apb_ready``
      - ``pclk``
      - clock to out
@@ -351,6 +483,13 @@ difference between a model and flat timing is 2 ps.
      - 1.533
      - 0.650
      - 0.651
+   * - ``apb_ready``
+     - ``pclk``
+     - earliest out
+     - 1.481
+     - 1.481
+     - 0.627
+     - 0.627
    * - ``apb_slverr``
      - ``pclk``
      - clock to out
@@ -358,6 +497,13 @@ difference between a model and flat timing is 2 ps.
      - 1.423
      - 0.609
      - 0.610
+   * - ``apb_slverr``
+     - ``pclk``
+     - earliest out
+     - 1.388
+     - 1.388
+     - 0.594
+     - 0.594
    * - ``rst_n``
      - ``clk``
      - setup
@@ -407,6 +553,13 @@ difference between a model and flat timing is 2 ps.
      - 3.889
      - 1.557
      - 1.558
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - earliest out
+     - 2.439
+     - 2.439
+     - 1.066
+     - 1.066
    * - ``scan_out[15]``
      - ``pclk``
      - clock to out
@@ -414,6 +567,167 @@ difference between a model and flat timing is 2 ps.
      - 1.592
      - 0.672
      - 0.672
+   * - ``scan_out[15]``
+     - ``pclk``
+     - earliest out
+     - 1.506
+     - 1.506
+     - 0.632
+     - 0.632
+
+The ``shift`` models of the scan connections are given below in the same
+way.
+
+.. list-table:: Timing models against flat timing in shift mode, run 010 database (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure
+     - Slow model
+     - Slow flat
+     - Fast model
+     - Fast flat
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - setup
+     - 0.413
+     - 0.413
+     - -0.017
+     - -0.017
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - hold
+     - 1.095
+     - 1.095
+     - 0.557
+     - 0.557
+   * - ``scan_in[15]``
+     - ``pclk``
+     - setup
+     - 0.289
+     - 0.289
+     - 0.073
+     - 0.073
+   * - ``scan_in[15]``
+     - ``pclk``
+     - hold
+     - -0.135
+     - -0.135
+     - -0.012
+     - -0.012
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - clock to out
+     - 3.889
+     - 3.889
+     - 1.557
+     - 1.558
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - earliest out
+     - 2.439
+     - 2.439
+     - 1.066
+     - 1.066
+   * - ``scan_out[15]``
+     - ``pclk``
+     - clock to out
+     - 1.591
+     - 1.592
+     - 0.672
+     - 0.672
+   * - ``scan_out[15]``
+     - ``pclk``
+     - earliest out
+     - 1.506
+     - 1.506
+     - 0.632
+     - 0.632
+   * - ``scan_en``
+     - ``clk``
+     - setup
+     - 2.421
+     - 2.421
+     - 0.762
+     - 0.762
+   * - ``scan_en``
+     - ``clk``
+     - hold
+     - 0.825
+     - 0.825
+     - 0.461
+     - 0.461
+   * - ``scan_en``
+     - ``pclk``
+     - setup
+     - 2.794
+     - 2.794
+     - 1.041
+     - 1.041
+   * - ``scan_en``
+     - ``pclk``
+     - hold
+     - -0.250
+     - -0.250
+     - -0.018
+     - -0.018
+   * - ``test_mode``
+     - ``clk``
+     - setup
+     - 2.341
+     - 2.341
+     - 0.720
+     - 0.720
+   * - ``test_mode``
+     - ``clk``
+     - hold
+     - 0.652
+     - 0.652
+     - 0.399
+     - 0.399
+   * - ``test_mode``
+     - ``pclk``
+     - setup
+     - 3.088
+     - 3.088
+     - 1.165
+     - 1.165
+   * - ``test_mode``
+     - ``pclk``
+     - hold
+     - -0.033
+     - -0.033
+     - 0.058
+     - 0.058
+   * - ``rst_n``
+     - ``clk``
+     - setup
+     - 2.911
+     - 2.911
+     - 0.961
+     - 0.961
+   * - ``rst_n``
+     - ``clk``
+     - hold
+     - 0.898
+     - 0.898
+     - 0.458
+     - 0.458
+   * - ``presetn``
+     - ``pclk``
+     - setup
+     - 3.693
+     - 3.693
+     - 1.417
+     - 1.417
+   * - ``presetn``
+     - ``pclk``
+     - hold
+     - -0.240
+     - -0.240
+     - -0.052
+     - -0.052
 
 .. END views-check table
 
@@ -967,18 +1281,20 @@ The block is not signed off. These points remain open at run 010:
 * The block's density is not checked (section 9).
 * The static drop was measured with every TopMetal1 stripe fed along its
   length (section 7). The chip's drop down to the stripes adds to it.
-* The timing models have one clock-to-output arc for each output, taken
-  from the latest path, and it serves the chip's hold checks as well. In
-  run 010 the earliest output comes before the model's figure by up to
-  1.06 ns at the slow corner and 0.41 ns at the fast corner on
-  ``mb_ready``, and by 0.010 to 0.065 ns on the other outputs. The chip's
-  hold checks on the block's outputs are optimistic by that much and must
-  be confirmed by flat timing with ``dve.v`` and the extractions.
-* The timing models and their check cover ``func`` mode only. The check
-  compares the arcs of each port with its own clock. In run 010 no port has
-  an arc to the other clock.
-* The timing models carry ``VDD`` and ``VSS`` as plain input pins without
-  timing, not as supply pins.
+* The early models lower each clock-to-output table by one amount at
+  every load, and they keep the output transitions of the latest path. They
+  are held to flat timing at the 20 fF port load only. At another load the
+  early arc follows the load dependence of the latest path's driver, which
+  can differ where the earliest path enters the output's driver through
+  another input pin or with another slew. On ``mb_ready`` the latest and
+  earliest paths differ by 1.24 ns at the slow corner and 0.48 ns at the
+  fast corner (run 010). A chip's hold check on an output loaded far from
+  20 fF should be confirmed by flat timing with ``dve.v`` and the
+  extractions.
+* The ``shift`` models time ``scan_en`` and ``test_mode`` through every
+  path that they reach, including paths that their constant values close
+  in ``shift`` mode, so the arcs of those two pins can be pessimistic. No
+  capture mode is modelled.
 * The ECO stage reroutes every port net and the whole clock trunk. Sign-off's
   parasitics check is the judge of those nets.
 * The packer takes up to about 2,500 cycles for a segment with heavy

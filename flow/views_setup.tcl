@@ -18,8 +18,8 @@ set view_root [file dirname [file dirname [file normalize [info script]]]]
 # The kit ships the SRAM fast view at -55 C only; it stands beside the
 # standard cells' -40 C view, as in sign-off.
 set view_corners {
-    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C spef slow_1p08V_125C}
-    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C spef fast_1p32V_m40C}
+    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C spef slow_1p08V_125C voltage 1.08}
+    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C spef fast_1p32V_m40C voltage 1.32}
 }
 
 proc view_corner {corner key} {
@@ -31,6 +31,18 @@ proc view_corner {corner key} {
 proc view_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { view_fail "$name is not set" }
     return $::env($name)
+}
+
+# A file named relative to the repository when it lies inside it, as given
+# otherwise. The build folder may be a link, so the name is not normalized.
+proc view_path {name} {
+    global view_root
+    set name [file join [pwd] $name]
+    set prefix $view_root/
+    if {[string first $prefix $name] == 0} {
+        return [string range $name [string length $prefix] end]
+    }
+    return $name
 }
 
 # ----------------------------------------------------------------------------
@@ -100,8 +112,10 @@ proc load_block {database corners parasitics} {
 
 # The mode's SDC with set_driving_cell kept off the clock ports. A driving
 # cell on clk would be counted into every arc of the timing model, and
-# again by the top's own clock driver.
-proc source_model_sdc {sdc} {
+# again by the top's own clock driver. A set_case_analysis on the ports in
+# free is dropped, so that the model gets their arcs.
+proc source_model_sdc {sdc {free {}}} {
+    set ::view_free_ports $free
     rename ::set_driving_cell ::view_set_driving_cell
     proc ::set_driving_cell {args} {
         set data_ports [lmap port [all_inputs -no_clocks] { get_full_name $port }]
@@ -111,8 +125,122 @@ proc source_model_sdc {sdc} {
         }
         ::view_set_driving_cell {*}[lrange $args 0 end-1] $kept
     }
+    rename ::set_case_analysis ::view_set_case_analysis
+    proc ::set_case_analysis {args} {
+        set kept {}
+        foreach object [lindex $args end] {
+            if {[get_full_name $object] ni $::view_free_ports} { lappend kept $object }
+        }
+        if {[llength $kept]} { ::view_set_case_analysis {*}[lrange $args 0 end-1] $kept }
+    }
     set failed [catch {uplevel #0 [list source $sdc]} message]
-    rename ::set_driving_cell ""
-    rename ::view_set_driving_cell ::set_driving_cell
+    foreach command {set_driving_cell set_case_analysis} {
+        rename ::$command ""
+        rename ::view_$command ::$command
+    }
     if {$failed} { view_fail "$sdc: $message" }
+}
+
+# ----------------------------------------------------------------------------
+# Output arrivals
+# ----------------------------------------------------------------------------
+
+# Latest (max) or earliest (min) arrival of a rise or fall at an output,
+# launched by clock, in ns from the clock's edge; "none" without a path.
+proc output_arrival {port clock edge side} {
+    set worst none
+    foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side \
+                     -group_path_count 100000 -endpoint_path_count 4] {
+        if {[$end is_unconstrained]} continue
+        set value [sta::time_sta_ui [$end data_arrival_time]]
+        if {$worst eq "none" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Clock-to-output tables of a timing model
+# ----------------------------------------------------------------------------
+
+# Every clock-to-output table of a Liberty text as written by
+# write_timing_model, as {pin clock edge} -> {capacitance index values}.
+# Only rising_edge arcs are expected.
+proc model_arcs {text} {
+    set arcs {}
+    set pin ""
+    set clock ""
+    set type ""
+    set capacitance 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        regexp {^capacitance : ([\d.]+);$} $line -> capacitance
+        regexp {^related_pin : "(\S+)";$} $line -> clock
+        regexp {^timing_type : (\w+);$} $line -> type
+        if {$type eq "falling_edge"} { error "$pin has a falling_edge arc" }
+        if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^cell_(rise|fall)\(} $line -> edge] && $type eq "rising_edge"} {
+            set key [list $pin $clock $edge]
+            set table [list $capacitance {} {}]
+        } elseif {[regexp {^(index_1|values)\("([^"]+)"\);$} $line -> field numbers] && [info exists key]} {
+            lset table [expr {$field eq "index_1" ? 1 : 2}] [split [string map {" " ""} $numbers] ,]
+            if {$field eq "values"} {
+                dict set arcs $key $table
+                unset key
+            }
+        }
+    }
+    return $arcs
+}
+
+# A one-axis table at load, linear between its points and beyond its ends,
+# as the timer reads it.
+proc table_value {index values load} {
+    set last [expr {[llength $index] - 1}]
+    set upper 1
+    while {$upper < $last && [lindex $index $upper] < $load} { incr upper }
+    set x0 [lindex $index $upper-1]
+    set x1 [lindex $index $upper]
+    set y0 [lindex $values $upper-1]
+    set y1 [lindex $values $upper]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# The Liberty text with shift (ns) added to the clock-to-output table of
+# each {pin clock edge} in shifts. Values are rounded down to the 10 fs of
+# the file, so that a lowered arc is never later than intended.
+proc shift_model_arcs {text shifts} {
+    set lines {}
+    set pin ""
+    set clock ""
+    set type ""
+    set shift ""
+    set found {}
+    foreach line [split $text "\n"] {
+        set trimmed [string trim $line]
+        regexp {^related_pin : "(\S+)";$} $trimmed -> clock
+        regexp {^timing_type : (\w+);$} $trimmed -> type
+        if {[regexp {^pin\("([^"]+)"\) \{$} $trimmed -> pin]} {
+            set type ""
+        } elseif {[regexp {^cell_(rise|fall)\(} $trimmed -> edge] && $type eq "rising_edge"} {
+            set key [list $pin $clock $edge]
+            if {[dict exists $shifts $key]} {
+                set shift [dict get $shifts $key]
+                lappend found $key
+            }
+        } elseif {[regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent numbers] && $shift ne ""} {
+            set shifted [lmap number [split [string map {" " ""} $numbers] ,] {
+                format %.5f [expr {floor(($number + $shift) * 1e5) / 1e5}]
+            }]
+            set line "${indent}values(\"[join $shifted ,]\");"
+            set shift ""
+        }
+        lappend lines $line
+    }
+    foreach key [dict keys $shifts] {
+        if {$key ni $found} { error "no clock-to-output table for {$key}" }
+    }
+    return [join $lines "\n"]
 }

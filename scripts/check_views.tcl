@@ -3,12 +3,17 @@
 # ============================================================================
 
 # Run by scripts/check_views.sh, one step a session:
-#   lef           openroad  abstract pins and obstructions
-#   flat CORNER   openroad  database ports and flat port timing
-#   model CORNER  sta       Liberty ports and the model's port timing
-#   netlist FILE  sta       netlist ports
-#   sdc MODE      sta       resolved SDC read on the netlist
-#   compare       tclsh     every dump against the others, and the table
+#   lef                 openroad  abstract pins and obstructions
+#   liberty MODE        openroad  supply pins of the mode's models, read as
+#                                 the top reads them
+#   flat MODE CORNER    openroad  database ports and flat port timing
+#   model MODE CORNER   sta       Liberty ports and the port timing of the
+#                                 late and early models together
+#   netlist FILE        sta       netlist ports
+#   sdc MODE            sta       resolved SDC read on the netlist
+#   damage FROM TO PIN CLOCK SHIFT
+#                       tclsh     a model with one clock-to-output arc moved
+#   compare             tclsh     every dump against the others, and the table
 # Each step writes WORK/STEP.txt, one record a line, and the compare step
 # fails on any line it can't parse.
 
@@ -16,9 +21,14 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 set views [view_env DVE_VIEWS]
 set work  [view_env DVE_CHECK_WORK]
-lassign [view_env DVE_CHECK_STEP] step argument
+set arguments [lassign [view_env DVE_CHECK_STEP] step]
 
-# The func SDC's set_load on every output, at which the model is read.
+set modes       {func shift}
+set corners     {slow fast}
+set port_clocks {clk pclk}
+set periods     {func {clk 8.695 pclk 20.0} shift {clk 40.0 pclk 40.0}}
+
+# Both SDC files set this load on every output, at which the models are read.
 set port_load 0.020
 
 # Model against flat timing, in ns (Turnstone-DVE Integration Notes,
@@ -35,14 +45,24 @@ proc port_base {name} {
     return $base
 }
 
+proc model_files {} {
+    set files {}
+    foreach mode $::modes {
+        foreach corner $::corners {
+            lappend files dve_${mode}_$corner.lib dve_${mode}_${corner}_early.lib
+        }
+    }
+    return $files
+}
+
 # ----------------------------------------------------------------------------
 # Port timing, flat and model alike
 # ----------------------------------------------------------------------------
 
 # Setup and hold of an input are written as the model writes them: data
 # arrival from the port, less the capture clock's latency, plus the check.
-# Only registers of the port's own clock count. Returns {setup hold}, "none"
-# where no path is found.
+# Only registers of clock count. Returns {setup hold}, "none" where no path
+# is found.
 proc input_figures {port clock} {
     set figures {}
     foreach side {max min} {
@@ -65,37 +85,28 @@ proc input_figures {port clock} {
     return $figures
 }
 
-# Clock to output, latest and earliest, from the port's own clock.
-proc output_figures {port clock} {
-    set figures {}
-    foreach side {max min} {
-        set worst none
-        foreach end [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $side \
-                         -group_path_count 100000 -endpoint_path_count 4] {
-            if {[$end is_unconstrained]} continue
-            set value [sta::time_sta_ui [$end data_arrival_time]]
-            if {$worst eq "none" || ($side eq "max" ? $value > $worst : $value < $worst)} {
-                set worst $value
+# Every port timed from zero against one clock, as the model times it. The
+# port delays are moved to that clock alone, so that no path found crosses
+# between the clocks.
+proc write_figures {out source mode corner clock} {
+    set inputs  [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    set_input_delay  0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach figure {setup hold} value [input_figures $port $clock] {
+            puts $out [list figure $source $mode $corner $name $figure $clock $value]
+        }
+    }
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                set value [output_arrival $port $clock $edge $side]
+                puts $out [list figure $source $mode $corner $name ${edge}_$side $clock $value]
             }
         }
-        lappend figures $worst
-    }
-    return $figures
-}
-
-proc write_figures {out source corner ports clocks} {
-    foreach port $ports {
-        set name [get_full_name $port]
-        set clock [dict get $clocks $name]
-        if {[sta::port_direction $port] eq "input"} {
-            lassign [input_figures $port $clock] first second
-            set kinds {setup hold}
-        } else {
-            lassign [output_figures $port $clock] first second
-            set kinds {out_max out_min}
-        }
-        puts $out [list figure $source $corner $name [lindex $kinds 0] $clock $first]
-        puts $out [list figure $source $corner $name [lindex $kinds 1] $clock $second]
     }
 }
 
@@ -103,7 +114,8 @@ proc write_figures {out source corner ports clocks} {
 # Abstract
 # ----------------------------------------------------------------------------
 
-if {$step eq "lef"} {
+proc read_abstract {} {
+    global views
     if {[info exists ::env(PLATFORM_DIR)]} {
         set platform $::env(PLATFORM_DIR)
     } else {
@@ -111,6 +123,10 @@ if {$step eq "lef"} {
     }
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $views/dve.lef
+}
+
+if {$step eq "lef"} {
+    read_abstract
 
     set master [[ord::get_db] findMaster dve]
     if {$master eq "NULL"} { view_fail "dve.lef defines no macro dve" }
@@ -146,56 +162,82 @@ if {$step eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply pins of the models
+# ----------------------------------------------------------------------------
+
+# The mode's four models are read in OpenROAD after the abstract, as the
+# top reads them, and the direction of each supply pin is dumped as
+# OpenROAD sees it.
+if {$step eq "liberty"} {
+    lassign $arguments mode
+    read_abstract
+    define_corners {*}$corners
+    set out [dump_open liberty_$mode]
+    foreach corner $corners {
+        foreach {side file} [list -max dve_${mode}_$corner.lib -min dve_${mode}_${corner}_early.lib] {
+            if {![file isfile $views/$file]} { view_fail "no timing model at $views/$file" }
+            read_liberty -corner $corner $side $views/$file
+            set library [sta::find_liberty [file rootname $file]]
+            if {$library eq "NULL"} { view_fail "$file holds no library [file rootname $file]" }
+            set cell [$library find_liberty_cell dve]
+            if {$cell eq "NULL"} { view_fail "$file has no cell dve" }
+            foreach supply {VDD VSS} {
+                set port [$cell find_liberty_port $supply]
+                set direction [expr {$port eq "NULL" ? "none" : [sta::liberty_port_direction $port]}]
+                puts $out [list supply $file $supply $direction]
+            }
+        }
+    }
+    close $out
+}
+
+# ----------------------------------------------------------------------------
 # Flat timing of the routed block
 # ----------------------------------------------------------------------------
 
 if {$step eq "flat"} {
-    set corner $argument
+    lassign $arguments mode corner
     load_block [view_env DVE_DB] [list $corner] [view_env DVE_PARASITICS]
 
     # Port delays are taken out of the SDC, only their clocks kept, so that
     # every port can be timed from zero as the model times it.
-    set ::port_clocks {}
+    set ::port_domains {}
     foreach command {set_input_delay set_output_delay} {
         rename ::$command ::view_$command
         proc ::$command {args} {
             set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-            foreach port [lindex $args end] { dict set ::port_clocks [get_full_name $port] $clock }
+            foreach port [lindex $args end] { dict set ::port_domains [get_full_name $port] $clock }
         }
     }
-    source_model_sdc $view_root/constraints/dve_func.sdc
+    set free {}
+    if {$mode eq "shift"} { set free {scan_en test_mode} }
+    source_model_sdc $view_root/constraints/dve_$mode.sdc $free
     foreach command {set_input_delay set_output_delay} {
         rename ::$command ""
         rename ::view_$command ::$command
     }
     read_parasitics [list $corner] [view_env DVE_PARASITICS]
 
-    # The resets carry only their bound, and are timed in their own domain.
-    dict set ::port_clocks rst_n clk
-    dict set ::port_clocks presetn pclk
+    # The func SDC gives the resets only their bound. They belong to their
+    # own domains.
+    foreach {reset clock} {rst_n clk presetn pclk} {
+        if {![dict exists $::port_domains $reset]} { dict set ::port_domains $reset $clock }
+    }
 
-    set ports {}
+    set out [dump_open flat_${mode}_$corner]
     foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
         set name [get_full_name $port]
-        if {![dict exists $::port_clocks $name]} { view_fail "port $name has no clock in the func SDC" }
-        set clock [dict get $::port_clocks $name]
-        if {[sta::port_direction $port] eq "input"} {
-            set_input_delay 0 -clock $clock $port
-        } else {
-            set_output_delay 0 -clock $clock $port
-        }
-        lappend ports $port
+        if {![dict exists $::port_domains $name]} { view_fail "port $name has no clock in the $mode SDC" }
+        puts $out [list domain $mode $corner $name [dict get $::port_domains $name]]
     }
 
     # The model carries neither uncertainty nor derates: both are timed off
     # here, and the derated figures kept beside them.
     set_clock_uncertainty -setup 0 [all_clocks]
     set_clock_uncertainty -hold 0 [all_clocks]
-
-    set out [dump_open flat_$corner]
-    write_figures $out flat_derated $corner $ports $::port_clocks
+    foreach clock $port_clocks { write_figures $out flat_derated $mode $corner $clock }
     unset_timing_derate
-    write_figures $out flat $corner $ports $::port_clocks
+    foreach clock $port_clocks { write_figures $out flat $mode $corner $clock }
 
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -220,7 +262,7 @@ if {$step eq "flat"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing model
+# Timing models
 # ----------------------------------------------------------------------------
 
 # Ports of a Liberty cell or a netlist's top, as {name direction width}.
@@ -240,75 +282,65 @@ proc cell_ports {iterator} {
     return $ports
 }
 
+# The late model serves max paths and the early model min paths of the
+# corner, as the top reads them.
 if {$step eq "model"} {
-    set corner $argument
-    set lib $views/dve_$corner.lib
-    if {![file isfile $lib]} { view_fail "no timing model at $lib" }
-    read_liberty $lib
-    set cell [sta::find_liberty_cell dve]
-    if {$cell eq "NULL"} { view_fail "$lib has no cell dve" }
+    lassign $arguments mode corner
+    set late  dve_${mode}_$corner.lib
+    set early dve_${mode}_${corner}_early.lib
+    foreach file [list $late $early] {
+        if {![file isfile $views/$file]} { view_fail "no timing model at $views/$file" }
+    }
+    define_corners $corner
+    read_liberty -corner $corner -max $views/$late
+    read_liberty -corner $corner -min $views/$early
 
-    set out [dump_open model_$corner]
+    set out [dump_open model_${mode}_$corner]
+    foreach file [list $late $early] {
+        set library [sta::find_liberty [file rootname $file]]
+        if {$library eq "NULL"} { view_fail "$file holds no library [file rootname $file]" }
+        set cell [$library find_liberty_cell dve]
+        if {$cell eq "NULL"} { view_fail "$file has no cell dve" }
+        foreach entry [cell_ports [$cell liberty_port_iterator]] {
+            lassign $entry name width port
+            puts $out [list bus $file $name [sta::liberty_port_direction $port] $width]
+        }
+    }
+
+    # The model stands alone in a wrapper, as the top would instance it.
+    # Supply pins are left out.
     set names {}
     set declarations {}
     set connections {}
-    foreach entry [cell_ports [$cell liberty_port_iterator]] {
+    foreach entry [cell_ports [[[sta::find_liberty [file rootname $late]] find_liberty_cell dve] liberty_port_iterator]] {
         lassign $entry name width port
         set direction [sta::liberty_port_direction $port]
-        puts $out [list bus lib_$corner $name $direction $width]
+        if {$direction in {power ground}} continue
         set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
         lappend names $name
         set keyword [expr {$direction eq "bidirect" ? "inout" : $direction}]
         lappend declarations "  $keyword $range$name;"
         lappend connections ".$name\($name\)"
     }
-
-    # The model stands alone in a wrapper, as the top would instance it.
-    set wrapper [open $work/model_$corner.v w]
+    set wrapper [open $work/model_${mode}_$corner.v w]
     puts $wrapper "module dve_model_top ([join $names {, }]);"
     puts $wrapper [join $declarations "\n"]
     puts $wrapper "  dve u_dve ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $work/model_$corner.v
+    read_verilog $work/model_${mode}_$corner.v
     link_design dve_model_top
 
-    create_clock -name clk  -period 8.695 [get_ports clk]
-    create_clock -name pclk -period 20.0  [get_ports pclk]
+    dict for {clock period} [dict get $periods $mode] {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
 
     # The model's arcs count from the clock port. With an ideal clock, its
     # clock tree path would be taken off them.
     set_propagated_clock [all_clocks]
     set_load $port_load [all_outputs]
 
-    # Port clocks as the flat step found them in the func SDC.
-    set port_clocks {}
-    set flat [open $work/flat_$corner.txt]
-    foreach line [split [read $flat] "\n"] {
-        if {[lindex $line 0] eq "figure" && [lindex $line 1] eq "flat"} {
-            dict set port_clocks [lindex $line 3] [lindex $line 5]
-        }
-    }
-    close $flat
-
-    # Ports that the flat step did not time are listed, and must be the
-    # supplies.
-    set ports {}
-    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        set name [get_full_name $port]
-        if {![dict exists $port_clocks $name]} {
-            puts $out [list untimed lib_$corner $name]
-            continue
-        }
-        set clock [dict get $port_clocks $name]
-        if {[sta::port_direction $port] eq "input"} {
-            set_input_delay 0 -clock $clock $port
-        } else {
-            set_output_delay 0 -clock $clock $port
-        }
-        lappend ports $port
-    }
-    write_figures $out model $corner $ports $port_clocks
+    foreach clock $port_clocks { write_figures $out model $mode $corner $clock }
     close $out
 }
 
@@ -333,7 +365,7 @@ proc read_netlist {file} {
 }
 
 if {$step eq "netlist"} {
-    set file $argument
+    lassign $arguments file
     # The standard cells' Liberty has no supply pins, so every VDD and VSS
     # connection of the power netlist is reported as an unknown port.
     if {$file eq "dve_pwr.v"} { suppress_msg 201 }
@@ -342,13 +374,13 @@ if {$step eq "netlist"} {
     set out [dump_open netlist_[file rootname $file]]
     foreach entry [cell_ports [[[sta::top_instance] cell] port_iterator]] {
         lassign $entry name width port
-        puts $out [list bus [file rootname $file] $name [sta::port_direction $port] $width]
+        puts $out [list bus $file $name [sta::port_direction $port] $width]
     }
     close $out
 }
 
 if {$step eq "sdc"} {
-    set mode $argument
+    lassign $arguments mode
     if {![file isfile $views/dve_$mode.sdc]} { view_fail "no resolved SDC at $views/dve_$mode.sdc" }
     read_netlist dve.v
     read_sdc $views/dve_$mode.sdc
@@ -359,29 +391,58 @@ if {$step eq "sdc"} {
 }
 
 # ----------------------------------------------------------------------------
+# Damaged model for the self-test
+# ----------------------------------------------------------------------------
+
+if {$step eq "damage"} {
+    lassign $arguments source target pin clock shift
+    set in [open $source]
+    set text [read $in]
+    close $in
+    set shifts [dict create [list $pin $clock rise] $shift [list $pin $clock fall] $shift]
+    if {[catch {shift_model_arcs $text $shifts} text]} { view_fail "$source: $text" }
+    set out [open $target w]
+    puts -nonewline $out $text
+    close $out
+}
+
+# ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
+
+proc figure_text {value} {
+    if {$value in {none ""}} { return - }
+    return [string map {-0.000 0.000} [format %.3f $value]]
+}
 
 if {$step eq "compare"} {
     set failures {}
     proc disagree {text} { lappend ::failures $text }
 
     # Records, each checked against its own form
-    set forms {
-        port        {^port (lef|odb) \S+ (input|output|inout) (signal|clock|power|ground) \S+ \S+$}
-        obstruction {^obstruction \{?[\w ]*\}?$}
-        bus         {^bus (lib_slow|lib_fast|dve|dve_pwr) \S+ (input|output|bidirect) \d+$}
-        untimed     {^untimed (lib_slow|lib_fast) \S+$}
-        figure      {^figure (flat|flat_derated|model) (slow|fast) \S+ (setup|hold|out_max|out_min) \S+ (none|-?[\d.]+(e-?\d+)?)$}
-        clocks      {^clocks (func|shift) \{[\w ]+\}$}
+    set library {dve_(func|shift)_(slow|fast)(_early)?\.lib}
+    set forms [list \
+        port        {^port (lef|odb) \S+ (input|output|inout) (signal|clock|power|ground) \S+ \S+$} \
+        obstruction {^obstruction \{?[\w ]*\}?$} \
+        bus         "^bus ($library|dve\\.v|dve_pwr\\.v) \\S+ (input|output|bidirect|power|ground) \\d+\$" \
+        supply      "^supply $library (VDD|VSS) \\S+\$" \
+        domain      {^domain (func|shift) (slow|fast) \S+ (clk|pclk)$} \
+        figure      {^figure (flat|flat_derated|model) (func|shift) (slow|fast) \S+ (setup|hold|rise_max|fall_max|rise_min|fall_min) (clk|pclk) (none|-?\d+(\.\d+)?(e-?\d+)?)$} \
+        clocks      {^clocks (func|shift) \{[\w ]+\}$}]
+    set records {lef liberty_func liberty_shift}
+    foreach mode $modes {
+        foreach corner $corners { lappend records flat_${mode}_$corner model_${mode}_$corner }
     }
+    lappend records netlist_dve netlist_dve_pwr sdc_func sdc_shift
+
     set ports {}
     set buses {}
-    set untimed {}
+    set supply_pins {}
+    set domains {}
     set figures {}
-    set clocks {}
+    set sdc_clocks {}
     set obstructions ""
-    foreach name {lef flat_slow flat_fast model_slow model_fast netlist_dve netlist_dve_pwr sdc_func sdc_shift} {
+    foreach name $records {
         if {![file isfile $work/$name.txt]} {
             disagree "no record $name.txt"
             continue
@@ -401,11 +462,13 @@ if {$step eq "compare"} {
                 obstruction { set obstructions [lindex $line 1] }
                 bus         { lassign $line - source port direction width
                               dict set buses $source $port [list $direction $width] }
-                untimed     { dict lappend untimed [lindex $line 1] [lindex $line 2] }
-                figure      { lassign $line - source corner port figure clock value
-                              dict set figures $corner $port $figure $source $value
-                              dict set figures $corner $port $figure clock $clock }
-                clocks      { dict set clocks [lindex $line 1] [lindex $line 2] }
+                supply      { lassign $line - file supply direction
+                              dict set supply_pins $file $supply $direction }
+                domain      { lassign $line - mode corner port clock
+                              dict set domains $mode $corner $port $clock }
+                figure      { lassign $line - source mode corner port figure clock value
+                              dict set figures $mode $corner $port $clock $figure $source $value }
+                clocks      { dict set sdc_clocks [lindex $line 1] [lindex $line 2] }
             }
         }
         close $in
@@ -418,7 +481,7 @@ if {$step eq "compare"} {
     set supplies {}
     dict for {port entry} [dict get $ports odb] {
         lassign $entry direction use layers edges
-        if {$use in {power ground}} { lappend supplies $port }
+        if {$use in {power ground}} { dict set supplies $port $use }
         if {![dict exists $ports lef $port]} {
             disagree "dve.lef has no pin $port"
         } elseif {[dict get $ports lef $port] ne $entry} {
@@ -438,7 +501,9 @@ if {$step eq "compare"} {
             disagree "dve.lef has no $use pin $supply on TopMetal1 alone"
         }
     }
-    if {[lsort $supplies] ne {VDD VSS}} { disagree "the database's supplies are {$supplies}, not VDD and VSS" }
+    if {[lsort [dict keys $supplies]] ne {VDD VSS}} {
+        disagree "the database's supplies are {[dict keys $supplies]}, not VDD and VSS"
+    }
     if {$obstructions ne {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} {
         disagree "dve.lef obstructs {$obstructions}, not Metal1 to Metal5 and TopMetal1"
     }
@@ -447,7 +512,7 @@ if {$step eq "compare"} {
     set directions {}
     set indices {}
     dict for {port entry} [dict get $ports lef] {
-        if {$port in $supplies} continue
+        if {[dict exists $supplies $port]} continue
         set base [port_base $port]
         dict set directions $base [lindex $entry 0]
         if {$base ne $port} { dict lappend indices $base [string range $port [string length $base]+1 end-1] }
@@ -465,23 +530,26 @@ if {$step eq "compare"} {
         dict set abstract $base [list $direction $width]
     }
 
-    # Liberty and netlists against the abstract
-    foreach source {lib_slow lib_fast dve dve_pwr} {
+    # Liberty and netlists against the abstract. Every model carries the
+    # supplies as pg_pins, the power netlist as inout ports.
+    foreach source [concat [model_files] {dve.v dve_pwr.v}] {
         if {![dict exists $buses $source]} { dict set buses $source {} }
         set expected $abstract
-        if {$source eq "dve_pwr"} {
-            foreach supply $supplies { dict set expected $supply {bidirect 1} }
+        if {$source eq "dve_pwr.v"} {
+            dict for {supply use} $supplies { dict set expected $supply {bidirect 1} }
         }
-        if {$source in {lib_slow lib_fast}} {
-            foreach supply $supplies {
-                if {[dict exists $buses $source $supply]} {
-                    dict set expected $supply [dict get $buses $source $supply]
-                } else {
-                    disagree "$source has no supply pin $supply"
+        if {[string match *.lib $source]} {
+            dict for {supply use} $supplies {
+                if {![dict exists $buses $source $supply]} {
+                    disagree "$source has no pg_pin $supply"
+                } elseif {[dict get $buses $source $supply] ne [list $use 1]} {
+                    disagree "$source has $supply as {[dict get $buses $source $supply]}, not a $use pg_pin"
                 }
+                dict set expected $supply [list $use 1]
             }
         }
         dict for {port entry} $expected {
+            if {[string match *.lib $source] && [dict exists $supplies $port]} continue
             lassign $entry direction width
             set direction [string map {inout bidirect} $direction]
             if {![dict exists $buses $source $port]} {
@@ -494,106 +562,140 @@ if {$step eq "compare"} {
             if {![dict exists $expected $port]} { disagree "$source port $port is not in the abstract" }
         }
     }
-    foreach source {lib_slow lib_fast} {
-        set left [expr {[dict exists $untimed $source] ? [lsort [dict get $untimed $source]] : {}}]
-        if {$left ne [lsort $supplies]} { disagree "$source leaves {$left} untimed, not the supplies" }
+
+    # Supply pins as OpenROAD read them
+    foreach file [model_files] {
+        dict for {supply use} $supplies {
+            if {![dict exists $supply_pins $file $supply]} {
+                disagree "OpenROAD read no supply $supply of $file"
+            } elseif {[dict get $supply_pins $file $supply] ne $use} {
+                disagree "OpenROAD reads $supply of $file as [dict get $supply_pins $file $supply], not $use"
+            }
+        }
     }
 
     # Resolved constraints
-    foreach mode {func shift} {
-        if {![dict exists $clocks $mode] || [dict get $clocks $mode] ne {clk pclk}} {
+    foreach mode $modes {
+        if {![dict exists $sdc_clocks $mode] || [dict get $sdc_clocks $mode] ne {clk pclk}} {
             disagree "dve_$mode.sdc does not read back with clk and pclk"
         }
     }
 
-    # Model against flat timing, by port group
+    # Model against flat timing. Setup, hold and the latest clock to output
+    # must agree within the tolerance, and an early clock to output must not
+    # be later than flat timing nor earlier by more than the tolerance.
+    set sides {
+        input  {late {setup} early {hold}}
+        output {late {rise_max fall_max} early {rise_min fall_min}}
+    }
     set rows {}
-    foreach corner {slow fast} {
-        if {![dict exists $figures $corner]} {
-            disagree "no port timing at $corner"
-            continue
-        }
-        set groups {}
-        dict for {port kinds} [dict get $figures $corner] {
-            dict for {figure entry} $kinds {
-                foreach source {model flat flat_derated} {
-                    if {![dict exists $entry $source]} {
-                        disagree "$port $figure at $corner has no $source figure"
-                        dict set entry $source none
-                    }
-                }
-                set model [dict get $entry model]
-                set flat  [dict get $entry flat]
-                set gated [expr {$figure ne "out_min"}]
-                if {$gated && (($model eq "none") != ($flat eq "none"))} {
-                    disagree "$port $figure at $corner: model $model, flat $flat"
-                }
-                set key [list [port_base $port] [dict get $entry clock] $figure]
-                dict lappend groups $key [list $port $model $flat [dict get $entry flat_derated]]
+    foreach mode $modes {
+        foreach corner $corners {
+            if {![dict exists $domains $mode $corner]} {
+                disagree "no flat port timing in $mode mode at $corner"
+                continue
             }
-        }
-        set keys {}
-        foreach domain [lsort -unique [lmap key [dict keys $groups] { lrange $key 0 1 }]] {
-            foreach figure {setup hold out_max out_min} {
-                if {[dict exists $groups [list {*}$domain $figure]]} { lappend keys [list {*}$domain $figure] }
-            }
-        }
-        foreach key $keys {
-            lassign $key group clock figure
-            set worst {model none flat none flat_derated none}
-            set difference ""
-            foreach bit [dict get $groups $key] {
-                lassign $bit port model flat derated
-                foreach source {model flat flat_derated} value [list $model $flat $derated] {
-                    set old [dict get $worst $source]
-                    if {$value eq "none"} continue
-                    if {$old eq "none" || ($figure eq "out_min" ? $value < $old : $value > $old)} {
-                        dict set worst $source $value
-                    }
+            set groups {}
+            dict for {port domain} [dict get $domains $mode $corner] {
+                if {![dict exists $ports odb $port]} {
+                    disagree "flat port $port is not in the database"
+                    continue
                 }
-                if {$model ne "none" && $flat ne "none"} {
-                    set delta [expr {$model - $flat}]
-                    if {$difference eq "" || abs($delta) > abs($difference)} { set difference $delta }
-                    if {$figure ne "out_min" && abs($delta) > $tolerance} {
-                        disagree "$port $figure at $corner: model [format %.3f $model], flat [format %.3f $flat]"
+                set direction [lindex [dict get $ports odb $port] 0]
+                foreach clock $port_clocks {
+                    set present 0
+                    foreach figure [concat {*}[dict values [dict get $sides $direction]]] {
+                        foreach source {model flat flat_derated} {
+                            if {![dict exists $figures $mode $corner $port $clock $figure $source]} {
+                                disagree "$mode $corner $port $figure $clock has no $source figure"
+                                dict set figures $mode $corner $port $clock $figure $source none
+                            }
+                        }
+                        set model [dict get $figures $mode $corner $port $clock $figure model]
+                        set flat  [dict get $figures $mode $corner $port $clock $figure flat]
+                        set label "$mode $corner $port $figure $clock"
+                        if {$model ne "none" || $flat ne "none"} { set present 1 }
+                        if {($model eq "none") != ($flat eq "none")} {
+                            disagree "$label: model [figure_text $model], flat [figure_text $flat]"
+                            continue
+                        }
+                        if {$model eq "none"} continue
+                        set delta [expr {$model - $flat}]
+                        if {$figure in {rise_min fall_min}} {
+                            if {$delta > 0} {
+                                disagree [format "%s: early model %.4f is later than flat %.4f" $label $model $flat]
+                            } elseif {$delta < -$tolerance} {
+                                disagree [format "%s: early model %.4f is more than %.3f ns before flat %.4f" \
+                                              $label $model $tolerance $flat]
+                            }
+                        } elseif {abs($delta) > $tolerance} {
+                            disagree [format "%s: model %.4f, flat %.4f" $label $model $flat]
+                        }
+                    }
+                    if {$clock eq $domain || $present} {
+                        dict lappend groups [list [port_base $port] $clock $direction] $port
                     }
                 }
             }
-            lappend rows [list $corner $group $clock [llength [dict get $groups $key]] $figure \
-                              {*}[dict values $worst] $difference]
+
+            foreach key [lsort -dictionary [dict keys $groups]] {
+                lassign $key group clock direction
+                set bits [dict get $groups $key]
+                set row [list $mode $corner $group $clock [llength $bits] $direction]
+                dict for {side kinds} [dict get $sides $direction] {
+                    set earliest [expr {$direction eq "output" && $side eq "early"}]
+                    set worst {model none flat none flat_derated none}
+                    set difference ""
+                    foreach port $bits {
+                        foreach figure $kinds {
+                            set entry [dict get $figures $mode $corner $port $clock $figure]
+                            dict for {source value} $entry {
+                                set old [dict get $worst $source]
+                                if {$value eq "none"} continue
+                                if {$old eq "none" || ($earliest ? $value < $old : $value > $old)} {
+                                    dict set worst $source $value
+                                }
+                            }
+                            lassign [list [dict get $entry model] [dict get $entry flat]] model flat
+                            if {$model ne "none" && $flat ne "none"} {
+                                set delta [expr {$model - $flat}]
+                                if {$difference eq "" || abs($delta) > abs($difference)} { set difference $delta }
+                            }
+                        }
+                    }
+                    lappend row [dict get $worst model] [dict get $worst flat] $difference \
+                        [dict get $worst flat_derated]
+                }
+                lappend rows $row
+            }
         }
     }
 
     # Table
-    set names {setup setup hold hold out_max "clock to out" out_min "earliest out"}
+    set layout "%-5s %-6s %-12s %-5s %4s  %-6s  %8s %8s %8s %8s  %8s %8s %8s %8s"
     set table [open $views/model_table.txt w]
     foreach channel [list stdout $table] {
-        puts $channel "dve timing model against flat timing of the routed block, func mode"
-        puts $channel "database    [file normalize [view_env DVE_DB]]"
-        puts $channel "extraction  [file normalize [view_env DVE_PARASITICS]]"
-        puts $channel "models      [file normalize $views]/dve_slow.lib, dve_fast.lib"
-        puts $channel [format "tolerance   %.3f ns on setup, hold and clock to out" $tolerance]
+        puts $channel "dve timing models against flat timing of the routed block"
+        puts $channel "database    [view_path [view_env DVE_DB]]"
+        puts $channel "extraction  [view_path [view_env DVE_PARASITICS]]"
+        puts $channel "models      [view_path $views]/dve_MODE_CORNER.lib and dve_MODE_CORNER_early.lib"
+        puts $channel [format "tolerance   %.3f ns, and no early clock to output later than flat timing" $tolerance]
         puts $channel ""
-        puts $channel "Figures in ns, the worst bit of each group, from the clock port. Flat"
-        puts $channel "timing has no driving cell on the clock ports, no derate and no clock"
-        puts $channel "uncertainty, as the model; the 5% derated figure is shown beside it."
-        puts $channel "The model has one clock-to-output arc, so its earliest output is not"
-        puts $channel "held to flat timing."
+        puts $channel "Figures in ns, the worst bit of each group, counted from the clock port."
+        puts $channel "The late figure of an input is its setup and the early figure its hold."
+        puts $channel "The late figure of an output is its latest clock to output, read from"
+        puts $channel "the late model, and the early figure its earliest, read from the early"
+        puts $channel "model. Flat timing has no driving cell on the clock ports, no derate and"
+        puts $channel "no clock uncertainty, as the models. The 5% derated figure is shown"
+        puts $channel "beside it. In shift mode scan_en and test_mode are left free."
         puts $channel ""
-        puts $channel [format "%-6s %-12s %-5s %4s  %-13s %8s %8s %8s %9s" \
-                           corner group clock bits figure model flat diff "flat 5%"]
+        puts $channel [format "%46s%35s  %35s" "" "late: setup, latest output" "early: hold, earliest output"]
+        puts $channel [format $layout mode corner group clock bits port \
+                           model flat diff "flat 5%" model flat diff "flat 5%"]
         foreach row $rows {
-            lassign $row corner group clock bits figure model flat derated difference
-            set cells {}
-            foreach value [list $model $flat $difference $derated] {
-                if {$value in {none ""}} {
-                    lappend cells -
-                } else {
-                    lappend cells [string map {-0.000 0.000} [format %.3f $value]]
-                }
-            }
-            puts $channel [format "%-6s %-12s %-5s %4d  %-13s %8s %8s %8s %9s" \
-                               $corner $group $clock $bits [dict get $names $figure] {*}$cells]
+            set cells [lrange $row 0 5]
+            foreach value [lrange $row 6 end] { lappend cells [figure_text $value] }
+            puts $channel [format $layout {*}$cells]
         }
         puts $channel ""
         if {[llength $failures]} {

@@ -90,7 +90,10 @@ timing of the routed block (`make signoff` runs both):
 |---|---|
 | `dve.gds` | merged layout with the six SRAMs |
 | `dve.lef` | abstract: signal pins on their edges, supply pins on TopMetal1, Metal1 to Metal5 and TopMetal1 obstructed, TopMetal2 free |
-| `dve_slow.lib`, `dve_fast.lib` | timing models in `func` mode at the slow and fast corners |
+| `dve_func_slow.lib`, `dve_func_fast.lib` | late timing models in `func` mode at the slow and fast corners, for the chip's setup checks |
+| `dve_func_slow_early.lib`, `dve_func_fast_early.lib` | early timing models in `func` mode, clock to output from the earliest path, for the chip's hold checks |
+| `dve_shift_slow.lib`, `dve_shift_fast.lib` | late timing models in `shift` mode (40 ns), with `scan_en` and `test_mode` free |
+| `dve_shift_slow_early.lib`, `dve_shift_fast_early.lib` | early timing models in `shift` mode |
 | `dve.v`, `dve_pwr.v` | final netlist, and the same with supply connections for the chip's LVS |
 | `dve_slow.spef`, `dve_fast.spef` | sign-off's extraction at the slow and fast corners |
 | `dve_func.sdc`, `dve_shift.sdc` | constraints with port delays resolved to numbers |
