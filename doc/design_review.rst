@@ -138,7 +138,7 @@ report that covers the row.
        at most 8 below it, and small gated banks.
      - Trial clock tree on the first placed database and the clock script
        on the routed database, insertion delay and skew at the slow corner.
-     - passes on the routed database of run 010 after the ECO: 2.108 ns and 0.321 ns with sign-off's slow extraction (run 008: 2.094 ns and 0.329 ns)
+     - passes on the routed database of run 011 after the ECO: 2.088 ns and 0.253 ns with sign-off's slow extraction (run 010: 2.108 ns and 0.321 ns)
    * - C1
      - Bit counts leave out the end-of-block codes. A macroblock that codes
        no pair under a QNO keeps the count of the previous segment, so a

@@ -14,8 +14,10 @@ left to the chip. The floorplan, power grid and clock tree are derived in
 the Turnstone-DVE specification, section 15.
 
 Every measured figure in this document names the run it comes from. Run
-010 is the release run, the ECO database of commit 44e5798, measured with
+011 is the release run, the ECO database of commit dced443, measured with
 sign-off's extractions.
+Run 011 gave SIGNOFF PASS, and the project's own checks passed on its
+database. Section 12 lists what those checks leave open.
 
 2 Views
 =======
@@ -143,7 +145,7 @@ model. Its clock-to-output tables (``cell_rise`` and ``cell_fall`` of the
 output and edge gives the earliest flat arrival at the 20 fF port load of
 the constraints. The lowering is the difference between the latest and the
 earliest arrival, corrected by the late arc's own error at that load (at
-most 2 ps on the database of run 010, section 2.5). The values are rounded
+most 2 ps on the database of run 011, section 2.5). The values are rounded
 down to the file's resolution of 10 fs and lowered by one step more, so
 that the early arc comes 10 to 20 fs before the flat arrival. The setup,
 hold, clock tree and transition tables are those of the late model. The
@@ -265,469 +267,489 @@ figures below, it gives the flat figures with the 5% derates and the
 
 .. BEGIN views-check table: copied from build/views/model_table.txt
 
-The model check on the ECO database of run 010 is given below. Each figure
+The model check on the ECO database of run 011 is given below. Each figure
 is that of the worst bit of the group in ns, counted from the clock port.
-Every late figure is within 2 ps of flat timing, and every early clock to
-output lies 10 to 20 fs before the earliest flat arrival.
+The late figure of an input is its setup time and that of an output its
+latest clock to output, read from the late model. The early figure of an
+input is its hold time and that of an output its earliest clock to output,
+read from the early model. Every setup, hold and latest clock-to-output
+figure is within 2 ps of flat timing, and every earliest clock to output
+lies 10 to 20 fs before the earliest flat arrival. The resets have no hold
+arc in ``func`` mode.
 
-.. list-table:: Timing models against flat timing in func mode, run 010 database (ns)
+.. list-table:: Timing models against flat timing in func mode, run 011 database (ns)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Figure
-     - Slow model
-     - Slow flat
-     - Fast model
-     - Fast flat
+     - Corner
+     - Late model
+     - Late flat
+     - Early model
+     - Early flat
    * - ``mb_data[31:0]``
      - ``clk``
-     - setup
-     - -0.245
-     - -0.245
-     - -0.175
-     - -0.175
+     - slow
+     - -0.165
+     - -0.165
+     - 0.960
+     - 0.960
    * - ``mb_data[31:0]``
      - ``clk``
-     - hold
-     - 1.026
-     - 1.026
-     - 0.490
-     - 0.490
+     - fast
+     - -0.140
+     - -0.140
+     - 0.461
+     - 0.461
    * - ``mb_valid``
      - ``clk``
-     - setup
-     - 1.048
-     - 1.048
-     - 0.296
-     - 0.296
+     - slow
+     - 0.736
+     - 0.736
+     - 1.013
+     - 1.013
    * - ``mb_valid``
      - ``clk``
-     - hold
-     - 0.785
-     - 0.785
-     - 0.445
-     - 0.445
+     - fast
+     - 0.191
+     - 0.191
+     - 0.518
+     - 0.518
    * - ``mb_last``
      - ``clk``
-     - setup
-     - 0.321
-     - 0.321
-     - 0.032
-     - 0.032
+     - slow
+     - 0.928
+     - 0.928
+     - 0.461
+     - 0.461
    * - ``mb_last``
      - ``clk``
-     - hold
-     - 1.205
-     - 1.205
-     - 0.591
-     - 0.591
+     - fast
+     - 0.288
+     - 0.288
+     - 0.290
+     - 0.290
    * - ``mb_ready``
      - ``clk``
-     - clock to out
-     - 4.578
-     - 4.578
-     - 1.905
-     - 1.906
+     - slow
+     - 4.630
+     - 4.630
+     - 3.225
+     - 3.225
    * - ``mb_ready``
      - ``clk``
-     - earliest out
-     - 3.156
-     - 3.156
-     - 1.360
-     - 1.360
+     - fast
+     - 1.909
+     - 1.909
+     - 1.370
+     - 1.370
    * - ``dif_data[31:0]``
      - ``clk``
-     - clock to out
-     - 3.057
-     - 3.057
-     - 1.328
-     - 1.328
+     - slow
+     - 2.950
+     - 2.950
+     - 2.289
+     - 2.289
    * - ``dif_data[31:0]``
      - ``clk``
-     - earliest out
-     - 2.343
-     - 2.343
-     - 1.021
-     - 1.021
+     - fast
+     - 1.287
+     - 1.287
+     - 0.998
+     - 0.998
    * - ``dif_valid``
      - ``clk``
-     - clock to out
-     - 2.699
-     - 2.699
-     - 1.171
-     - 1.171
+     - slow
+     - 2.662
+     - 2.662
+     - 2.561
+     - 2.561
    * - ``dif_valid``
      - ``clk``
-     - earliest out
-     - 2.609
-     - 2.609
-     - 1.124
-     - 1.124
+     - fast
+     - 1.174
+     - 1.175
+     - 1.120
+     - 1.120
    * - ``dif_last``
      - ``clk``
-     - clock to out
-     - 2.500
-     - 2.500
-     - 1.094
-     - 1.094
+     - slow
+     - 2.459
+     - 2.459
+     - 2.382
+     - 2.382
    * - ``dif_last``
      - ``clk``
-     - earliest out
-     - 2.420
-     - 2.420
-     - 1.048
-     - 1.048
+     - fast
+     - 1.071
+     - 1.072
+     - 1.027
+     - 1.027
    * - ``dif_ready``
      - ``clk``
-     - setup
-     - 0.942
-     - 0.942
-     - 0.252
-     - 0.252
+     - slow
+     - 0.382
+     - 0.382
+     - 1.052
+     - 1.052
    * - ``dif_ready``
      - ``clk``
-     - hold
-     - 0.561
-     - 0.561
-     - 0.321
-     - 0.321
+     - fast
+     - 0.010
+     - 0.010
+     - 0.547
+     - 0.547
    * - ``apb_sel``
      - ``pclk``
-     - setup
-     - 3.101
-     - 3.101
-     - 1.082
-     - 1.082
+     - slow
+     - 2.637
+     - 2.637
+     - 0.184
+     - 0.184
    * - ``apb_sel``
      - ``pclk``
-     - hold
-     - 0.207
-     - 0.207
-     - 0.136
-     - 0.136
+     - fast
+     - 0.914
+     - 0.914
+     - 0.128
+     - 0.128
    * - ``apb_enable``
      - ``pclk``
-     - setup
-     - 3.103
-     - 3.103
-     - 1.083
-     - 1.083
+     - slow
+     - 2.670
+     - 2.670
+     - 0.154
+     - 0.154
    * - ``apb_enable``
      - ``pclk``
-     - hold
-     - 0.206
-     - 0.206
-     - 0.135
-     - 0.135
+     - fast
+     - 0.924
+     - 0.924
+     - 0.119
+     - 0.119
    * - ``apb_write``
      - ``pclk``
-     - setup
-     - 2.770
-     - 2.770
-     - 0.949
-     - 0.949
+     - slow
+     - 2.313
+     - 2.313
+     - 0.112
+     - 0.112
    * - ``apb_write``
      - ``pclk``
-     - hold
-     - 0.029
-     - 0.029
-     - 0.064
-     - 0.064
+     - fast
+     - 0.785
+     - 0.785
+     - 0.098
+     - 0.098
    * - ``apb_addr[11:0]``
      - ``pclk``
-     - setup
-     - 3.151
-     - 3.151
-     - 1.110
-     - 1.110
+     - slow
+     - 3.526
+     - 3.526
+     - -0.077
+     - -0.077
    * - ``apb_addr[11:0]``
      - ``pclk``
-     - hold
-     - -0.101
-     - -0.101
-     - 0.029
-     - 0.029
+     - fast
+     - 1.235
+     - 1.235
+     - 0.035
+     - 0.035
    * - ``apb_wdata[31:0]``
      - ``pclk``
-     - setup
-     - 2.536
-     - 2.536
-     - 0.853
-     - 0.853
+     - slow
+     - 2.316
+     - 2.316
+     - 0.179
+     - 0.179
    * - ``apb_wdata[31:0]``
      - ``pclk``
-     - hold
-     - 0.215
-     - 0.215
-     - 0.145
-     - 0.145
+     - fast
+     - 0.774
+     - 0.774
+     - 0.138
+     - 0.138
    * - ``apb_rdata[31:0]``
      - ``pclk``
-     - clock to out
-     - 1.567
-     - 1.567
-     - 0.662
-     - 0.662
+     - slow
+     - 1.660
+     - 1.661
+     - 1.334
+     - 1.334
    * - ``apb_rdata[31:0]``
      - ``pclk``
-     - earliest out
-     - 1.359
-     - 1.359
-     - 0.581
-     - 0.581
+     - fast
+     - 0.693
+     - 0.693
+     - 0.568
+     - 0.568
    * - ``apb_ready``
      - ``pclk``
-     - clock to out
-     - 1.532
-     - 1.533
-     - 0.650
-     - 0.651
+     - slow
+     - 1.503
+     - 1.505
+     - 1.455
+     - 1.455
    * - ``apb_ready``
      - ``pclk``
-     - earliest out
-     - 1.481
-     - 1.481
-     - 0.627
-     - 0.627
+     - fast
+     - 0.639
+     - 0.640
+     - 0.617
+     - 0.617
    * - ``apb_slverr``
      - ``pclk``
-     - clock to out
-     - 1.422
-     - 1.423
-     - 0.609
+     - slow
+     - 1.399
+     - 1.400
+     - 1.366
+     - 1.366
+   * - ``apb_slverr``
+     - ``pclk``
+     - fast
+     - 0.603
+     - 0.604
+     - 0.588
+     - 0.588
+   * - ``rst_n``
+     - ``clk``
+     - slow
+     - -0.740
+     - -0.740
+     -
+     -
+   * - ``rst_n``
+     - ``clk``
+     - fast
+     - -0.379
+     - -0.379
+     -
+     -
+   * - ``presetn``
+     - ``pclk``
+     - slow
+     - 0.307
+     - 0.307
+     -
+     -
+   * - ``presetn``
+     - ``pclk``
+     - fast
+     - 0.082
+     - 0.082
+     -
+     -
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - slow
+     - 0.568
+     - 0.568
+     - 0.834
+     - 0.834
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - fast
+     - 0.038
+     - 0.038
+     - 0.424
+     - 0.424
+   * - ``scan_in[15]``
+     - ``pclk``
+     - slow
+     - 0.358
+     - 0.358
+     - -0.211
+     - -0.211
+   * - ``scan_in[15]``
+     - ``pclk``
+     - fast
+     - 0.098
+     - 0.098
+     - -0.038
+     - -0.038
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - slow
+     - 3.757
+     - 3.758
+     - 2.437
+     - 2.437
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - fast
+     - 1.515
+     - 1.515
+     - 1.056
+     - 1.056
+   * - ``scan_out[15]``
+     - ``pclk``
+     - slow
+     - 1.602
+     - 1.602
+     - 1.518
+     - 1.518
+   * - ``scan_out[15]``
+     - ``pclk``
+     - fast
+     - 0.672
+     - 0.672
+     - 0.634
+     - 0.634
+
+The ``shift`` models of the scan connections, the test pins and the resets
+are given below in the same way. The figures of the other ports lie within
+1 ps of those in ``func`` mode.
+
+.. list-table:: Timing models against flat timing in shift mode, run 011 database (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Corner
+     - Late model
+     - Late flat
+     - Early model
+     - Early flat
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - slow
+     - 0.568
+     - 0.568
+     - 0.834
+     - 0.834
+   * - ``scan_in[14:0]``
+     - ``clk``
+     - fast
+     - 0.038
+     - 0.038
+     - 0.424
+     - 0.424
+   * - ``scan_in[15]``
+     - ``pclk``
+     - slow
+     - 0.358
+     - 0.358
+     - -0.211
+     - -0.211
+   * - ``scan_in[15]``
+     - ``pclk``
+     - fast
+     - 0.098
+     - 0.098
+     - -0.038
+     - -0.038
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - slow
+     - 3.757
+     - 3.758
+     - 2.437
+     - 2.437
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - fast
+     - 1.515
+     - 1.515
+     - 1.056
+     - 1.056
+   * - ``scan_out[15]``
+     - ``pclk``
+     - slow
+     - 1.602
+     - 1.602
+     - 1.518
+     - 1.518
+   * - ``scan_out[15]``
+     - ``pclk``
+     - fast
+     - 0.672
+     - 0.672
+     - 0.634
+     - 0.634
+   * - ``scan_en``
+     - ``clk``
+     - slow
+     - 2.832
+     - 2.832
+     - 0.766
+     - 0.766
+   * - ``scan_en``
+     - ``clk``
+     - fast
+     - 0.911
+     - 0.911
+     - 0.426
+     - 0.426
+   * - ``scan_en``
+     - ``pclk``
+     - slow
+     - 2.514
+     - 2.514
+     - -0.400
+     - -0.400
+   * - ``scan_en``
+     - ``pclk``
+     - fast
+     - 0.945
+     - 0.945
+     - -0.072
+     - -0.072
+   * - ``test_mode``
+     - ``clk``
+     - slow
+     - 1.972
+     - 1.972
      - 0.610
-   * - ``apb_slverr``
+     - 0.610
+   * - ``test_mode``
+     - ``clk``
+     - fast
+     - 0.611
+     - 0.611
+     - 0.375
+     - 0.375
+   * - ``test_mode``
      - ``pclk``
-     - earliest out
-     - 1.388
-     - 1.388
-     - 0.594
-     - 0.594
+     - slow
+     - 2.076
+     - 2.076
+     - 0.089
+     - 0.089
+   * - ``test_mode``
+     - ``pclk``
+     - fast
+     - 0.771
+     - 0.771
+     - 0.093
+     - 0.093
    * - ``rst_n``
      - ``clk``
-     - setup
-     - -0.816
-     - -0.816
-     - -0.414
-     - -0.414
+     - slow
+     - 2.555
+     - 2.555
+     - 0.824
+     - 0.824
+   * - ``rst_n``
+     - ``clk``
+     - fast
+     - 0.857
+     - 0.857
+     - 0.425
+     - 0.425
    * - ``presetn``
      - ``pclk``
-     - setup
-     - 0.297
-     - 0.297
-     - 0.079
-     - 0.079
-   * - ``scan_in[14:0]``
-     - ``clk``
-     - setup
-     - 0.413
-     - 0.413
-     - -0.017
-     - -0.017
-   * - ``scan_in[14:0]``
-     - ``clk``
-     - hold
-     - 1.095
-     - 1.095
-     - 0.557
-     - 0.557
-   * - ``scan_in[15]``
-     - ``pclk``
-     - setup
-     - 0.289
-     - 0.289
-     - 0.073
-     - 0.073
-   * - ``scan_in[15]``
-     - ``pclk``
-     - hold
-     - -0.135
-     - -0.135
-     - -0.012
-     - -0.012
-   * - ``scan_out[14:0]``
-     - ``clk``
-     - clock to out
-     - 3.889
-     - 3.889
-     - 1.557
-     - 1.558
-   * - ``scan_out[14:0]``
-     - ``clk``
-     - earliest out
-     - 2.439
-     - 2.439
-     - 1.066
-     - 1.066
-   * - ``scan_out[15]``
-     - ``pclk``
-     - clock to out
-     - 1.591
-     - 1.592
-     - 0.672
-     - 0.672
-   * - ``scan_out[15]``
-     - ``pclk``
-     - earliest out
-     - 1.506
-     - 1.506
-     - 0.632
-     - 0.632
-
-The ``shift`` models of the scan connections are given below in the same
-way.
-
-.. list-table:: Timing models against flat timing in shift mode, run 010 database (ns)
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Figure
-     - Slow model
-     - Slow flat
-     - Fast model
-     - Fast flat
-   * - ``scan_in[14:0]``
-     - ``clk``
-     - setup
-     - 0.413
-     - 0.413
-     - -0.017
-     - -0.017
-   * - ``scan_in[14:0]``
-     - ``clk``
-     - hold
-     - 1.095
-     - 1.095
-     - 0.557
-     - 0.557
-   * - ``scan_in[15]``
-     - ``pclk``
-     - setup
-     - 0.289
-     - 0.289
-     - 0.073
-     - 0.073
-   * - ``scan_in[15]``
-     - ``pclk``
-     - hold
-     - -0.135
-     - -0.135
-     - -0.012
-     - -0.012
-   * - ``scan_out[14:0]``
-     - ``clk``
-     - clock to out
-     - 3.889
-     - 3.889
-     - 1.557
-     - 1.558
-   * - ``scan_out[14:0]``
-     - ``clk``
-     - earliest out
-     - 2.439
-     - 2.439
-     - 1.066
-     - 1.066
-   * - ``scan_out[15]``
-     - ``pclk``
-     - clock to out
-     - 1.591
-     - 1.592
-     - 0.672
-     - 0.672
-   * - ``scan_out[15]``
-     - ``pclk``
-     - earliest out
-     - 1.506
-     - 1.506
-     - 0.632
-     - 0.632
-   * - ``scan_en``
-     - ``clk``
-     - setup
-     - 2.421
-     - 2.421
-     - 0.762
-     - 0.762
-   * - ``scan_en``
-     - ``clk``
-     - hold
-     - 0.825
-     - 0.825
-     - 0.461
-     - 0.461
-   * - ``scan_en``
-     - ``pclk``
-     - setup
-     - 2.794
-     - 2.794
-     - 1.041
-     - 1.041
-   * - ``scan_en``
-     - ``pclk``
-     - hold
+     - slow
+     - 2.685
+     - 2.685
      - -0.250
      - -0.250
-     - -0.018
-     - -0.018
-   * - ``test_mode``
-     - ``clk``
-     - setup
-     - 2.341
-     - 2.341
-     - 0.720
-     - 0.720
-   * - ``test_mode``
-     - ``clk``
-     - hold
-     - 0.652
-     - 0.652
-     - 0.399
-     - 0.399
-   * - ``test_mode``
-     - ``pclk``
-     - setup
-     - 3.088
-     - 3.088
-     - 1.165
-     - 1.165
-   * - ``test_mode``
-     - ``pclk``
-     - hold
-     - -0.033
-     - -0.033
-     - 0.058
-     - 0.058
-   * - ``rst_n``
-     - ``clk``
-     - setup
-     - 2.911
-     - 2.911
-     - 0.961
-     - 0.961
-   * - ``rst_n``
-     - ``clk``
-     - hold
-     - 0.898
-     - 0.898
-     - 0.458
-     - 0.458
    * - ``presetn``
      - ``pclk``
-     - setup
-     - 3.693
-     - 3.693
-     - 1.417
-     - 1.417
-   * - ``presetn``
-     - ``pclk``
-     - hold
-     - -0.240
-     - -0.240
-     - -0.052
-     - -0.052
+     - fast
+     - 1.023
+     - 1.023
+     - -0.055
+     - -0.055
 
 .. END views-check table
 
@@ -742,9 +764,9 @@ signal pin. Every pin is 1.0 um deep from the die edge and 0.2 um wide.
 Positions are pin centres in um from the lower left corner of the die, and
 bit 0 of a bus has the lowest position.
 
-The pin map of run 010, read from the routed database, is given below.
+The pin map of run 011, read from the routed database, is given below.
 
-.. list-table:: Signal pins of run 010
+.. list-table:: Signal pins of run 011
    :header-rows: 1
 
    * - Ports
@@ -830,10 +852,10 @@ The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. Its supply
 pins are vertical TopMetal1 stripes, 2.20 um wide, over the full height of
 the die. VDD and VSS alternate every 37.8 um.
 
-The supply pins of run 010, read from the routed database, are given
+The supply pins of run 011, read from the routed database, are given
 below.
 
-.. list-table:: Supply pins of run 010
+.. list-table:: Supply pins of run 011
    :header-rows: 1
 
    * - Net
@@ -864,10 +886,10 @@ arrival is the midpoint of the early and late arrival. The insertion delay
 is the latest arrival, the skew the spread, and the mean arrival the
 reference of the port budgets (section 6).
 
-The clock figures of run 010 after the ECO, on sign-off's extractions, are
+The clock figures of run 011 after the ECO, on sign-off's extractions, are
 given below.
 
-.. list-table:: Clock arrivals of run 010 (ns)
+.. list-table:: Clock arrivals of run 011 (ns)
    :header-rows: 1
 
    * - Clock
@@ -879,30 +901,30 @@ given below.
      - Limit
    * - ``clk``
      - slow
-     - 1.786
-     - 1.964
-     - 2.108
-     - 0.321
+     - 1.835
+     - 1.952
+     - 2.088
+     - 0.253
      - 2.7 and 0.6
    * - ``clk``
      - fast
-     - 0.794
-     - 0.868
-     - 0.925
-     - 0.132
+     - 0.813
+     - 0.862
+     - 0.922
+     - 0.109
      -
    * - ``pclk``
      - slow
-     - 1.017
-     - 1.038
-     - 1.073
-     - 0.057
+     - 1.015
+     - 1.040
+     - 1.057
+     - 0.042
      -
    * - ``pclk``
      - fast
-     - 0.433
+     - 0.432
      - 0.444
-     - 0.457
+     - 0.456
      - 0.024
      -
 
@@ -913,8 +935,8 @@ given below.
 tape formatter. The port budgets of section 6 count from the mean arrival
 of ``clk`` at the block's registers, not from its pin. The chip's tree must
 therefore reach the ``clk`` pin of ``dve`` earlier than the clock pins of
-those two neighbours, by the mean arrival of 1.964 ns at the slow corner
-and 0.868 ns at the fast corner (run 010). In the chip's clock tree this
+those two neighbours, by the mean arrival of 1.952 ns at the slow corner
+and 0.862 ns at the fast corner (run 011). In the chip's clock tree this
 is a pin insertion delay on ``clk`` of ``dve``.
 
 A chip tree can match the block at one corner exactly. The remaining
@@ -922,12 +944,12 @@ mismatch at the other corner comes out of the port budgets. A neighbour
 clocked earlier than the block's mean arrival uses up the hold margin of
 the block's inputs, and a neighbour clocked later uses up its own hold
 margin on the block's outputs, because the minimum outside delay is zero
-for every group. Within the block the registers of run 010 spread from
-0.178 ns before to 0.144 ns after the mean at the slow corner, and that
+for every group. Within the block the registers of run 011 spread from
+0.117 ns before to 0.136 ns after the mean at the slow corner, and that
 spread is already in the block's own timing.
 
 The APB master sees ``pclk`` the same way, with a mean arrival of
-1.038 ns at the slow corner and 0.444 ns at the fast corner (run 010).
+1.040 ns at the slow corner and 0.444 ns at the fast corner (run 011).
 
 5 Resets
 ========
@@ -1018,13 +1040,13 @@ and every output as loaded with 20 fF.
 ========================
 
 The static drop is limited to 3% of each rail, 36 mV at 1.2 V, from the
-chip's supply to every cell. This level's share was measured in run 010
-with every TopMetal1 stripe fed along its full length, at 43.0 mW in the
-workload at the typical corner (35.9 mA per rail).
+chip's supply to every cell. This level's share was measured in run 011
+with every TopMetal1 stripe fed along its full length, at 42.5 mW in the
+workload at the typical corner (35.4 mA per rail).
 
 The measured drop and what it leaves to the chip are given below.
 
-.. list-table:: Static drop of run 010 after the ECO
+.. list-table:: Static drop of run 011 after the ECO
    :header-rows: 1
 
    * - Rail
@@ -1033,31 +1055,31 @@ The measured drop and what it leaves to the chip are given below.
      - Left to the chip
    * - ``VDD``
      - 36 mV (3%)
-     - 0.76 mV (0.06%)
+     - 0.78 mV (0.07%)
      - 35.2 mV
    * - ``VSS``
      - 36 mV (3%)
-     - 0.88 mV (0.07%)
+     - 0.86 mV (0.07%)
      - 35.1 mV
 
 The chip's drop down to the stripes adds to the block's. A stripe fed only
 at the north and south edges of the block adds an estimated 2.0 mV at its
-middle, and 8.1 mV when fed from one edge (Turnstone-DVE specification,
+middle, and 8.0 mV when fed from one edge (Turnstone-DVE specification,
 section 15.5). The chip can reach every stripe from above with TopMetal2
 straps across the block.
 
 8 Scan
 ======
 
-All 5,969 flip-flops of run 010 are on 16 chains. Chain i runs from
+All 5,969 flip-flops of run 011 are on 16 chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
 clock. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``, because
 no chain mixes the two domains. No chain ends on the first stage of a
 synchronizer, and no chain holds more than 800 flip-flops.
 
-The chains of run 010 are listed below.
+The chains of run 011 are listed below.
 
-.. list-table:: Scan chains of run 010
+.. list-table:: Scan chains of run 011
    :header-rows: 1
 
    * - Chains
@@ -1094,24 +1116,24 @@ The modes are set by two static pins, as the table below shows.
 In ``shift`` the reset synchronizers are bypassed, so ``rst_n`` and
 ``presetn`` must be held high. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open while the chains shift. A full load or
-unload takes 383 cycles of ``clk`` and 224 of ``pclk`` (run 010).
+unload takes 383 cycles of ``clk`` and 224 of ``pclk`` (run 011).
 ``scan_out[i]`` shows the last flip-flop of chain i, and its reset value
 when it has one.
 The two clocks may be skewed by the tester, because the chains never cross
 domains. Only ``shift`` is constrained and simulated at this level. The
-scan shift simulation flushed all 16 chains of run 008. A capture mode
+scan shift simulation flushed all 16 chains of run 011. A capture mode
 (``test_mode`` high and ``scan_en`` low) has no constraints here.
 
 9 Fill and Density
 ==================
 
 The block holds only the filler cells ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (257,870 cells over 911,088 um2 in run 010). Decap cells
+``sg13g2_fill_2`` (259,364 cells over 917,384 um2 in run 011). Decap cells
 are left out, because they break the kit's rule M1.b beside some cells. The
 block has no metal or active fill, and sign-off's DRC did not check
 density, so the block's density is not known to meet the kit's rules. The
 chip's fill and its density check must cover the block's area. The
-TopMetal1 stripes cover 5.9% of the block in run 010, against a minimum
+TopMetal1 stripes cover 5.9% of the block in run 011, against a minimum
 density of 25% for TopMetal1 in the kit's technology LEF, and TopMetal2 is
 empty.
 
@@ -1121,9 +1143,9 @@ empty.
 The bit-count file holds 960 storage flip-flops, written by the 16 trial
 lanes and read through the selector's five ports. Its routed slack on
 sign-off's slow extraction in ``func`` mode is given below by port group
-(run 010 after the ECO).
+(run 011 after the ECO).
 
-.. list-table:: Bit-count file slack of run 010, slow corner (ns)
+.. list-table:: Bit-count file slack of run 011, slow corner (ns)
    :header-rows: 1
 
    * - Group
@@ -1132,92 +1154,93 @@ sign-off's slow extraction in ``func`` mode is given below by port group
      - Worst hold
    * - lane 0
      - 65
-     - 2.728
-     - 0.901
+     - 2.484
+     - 0.894
    * - lane 1
      - 65
-     - 3.254
-     - 0.912
+     - 2.647
+     - 0.811
    * - lane 2
      - 65
-     - 2.010
-     - 0.980
+     - 2.564
+     - 0.803
    * - lane 3
      - 65
-     - 3.313
-     - 1.005
+     - 2.957
+     - 0.600
    * - lane 4
      - 65
-     - 2.251
-     - 0.837
+     - 1.259
+     - 0.824
    * - lane 5
      - 65
-     - 3.132
-     - 1.111
+     - 2.333
+     - 0.670
    * - lane 6
      - 65
-     - 2.257
-     - 0.943
+     - 1.734
+     - 0.796
    * - lane 7
      - 65
-     - 2.051
-     - 1.007
+     - 1.931
+     - 0.791
    * - lane 8
      - 65
-     - 2.085
-     - 0.704
+     - 1.883
+     - 1.073
    * - lane 9
      - 65
-     - 2.437
-     - 0.845
+     - 3.268
+     - 0.738
    * - lane 10
      - 65
-     - 2.430
-     - 0.736
+     - 2.186
+     - 0.915
    * - lane 11
      - 65
-     - 2.473
-     - 1.055
+     - 1.387
+     - 0.934
    * - lane 12
      - 65
-     - 2.728
-     - 0.833
+     - 2.230
+     - 0.921
    * - lane 13
      - 65
-     - 2.249
-     - 0.789
+     - 2.880
+     - 0.723
    * - lane 14
      - 65
-     - 2.910
-     - 0.666
+     - 1.633
+     - 0.813
    * - lane 15
      - 65
-     - 2.841
-     - 0.968
+     - 1.730
+     - 0.740
    * - read port 0
      - 12
-     - 5.085
-     - 0.891
+     - 5.577
+     - 0.627
    * - read port 1
      - 12
-     - 5.178
-     - 1.011
+     - 5.378
+     - 0.792
    * - read port 2
      - 12
-     - 5.063
-     - 0.863
+     - 5.710
+     - 0.830
    * - read port 3
      - 12
-     - 4.838
-     - 0.978
+     - 5.474
+     - 0.847
    * - read port 4
      - 12
-     - 5.081
-     - 1.040
+     - 5.696
+     - 0.873
 
-The 960 storage flip-flops see ``clk`` from 1.786 to 2.108 ns after the
-pin, a skew of 0.321 ns (run 010). They hold both the earliest and the
-latest ``clk`` sink of the block.
+The 960 storage flip-flops see ``clk`` from 1.835 to 2.074 ns after the
+pin, a skew of 0.239 ns (run 011). They hold the earliest ``clk`` sink of
+the block. The latest, at 2.088 ns, is a register of the packer
+(``u_pack.u_coder.slot_area[0]``).
 
 11 Throughput and Latency
 =========================
@@ -1228,19 +1251,20 @@ rate and ``dif_ready`` held high (Turnstone-DVE specification, section 2.3).
 The rate is the mean spacing of segment ends at the output. The latency
 limit is 9,000 cycles at two trial passes, with 1,920 more for each further
 pass. At 16 lanes the trial takes one pass (P = 1), so the limit stays at
-9,000 cycles. Sign-off ran the test on the RTL and on the final
-netlist. The netlist ran four times, once with every register starting at 1
-and three times from random starting states.
+9,000 cycles. Sign-off runs the test on the RTL and on the final
+netlist. The netlist runs four times, once with every register starting at
+1 and three times from random starting states.
 
-The figures of run 010 are given below in cycles of ``clk``.
+The figures are given below in cycles of ``clk``, for the RTL and the
+final netlist of run 011.
 
-.. list-table:: Segment rate and latency of run 010 (cycles)
+.. list-table:: Segment rate and latency (cycles)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - RTL
-     - Final netlist
+     - RTL, run 011
+     - Final netlist, run 011
    * - Segment spacing
      - 7,100
      - 2,906
@@ -1254,25 +1278,23 @@ The figures of run 010 are given below in cycles of ``clk``.
      - 1
      - 1
 
-All four runs of the final netlist gave the figures of the RTL. At 115 MHz
-a segment spacing of 2,906 cycles is 25.3 us.
+All four runs of the final netlist in run 011 gave the figures of the RTL,
+as did the four runs of the synthesized netlist. At 115 MHz a segment
+spacing of 2,906 cycles is 25.3 us.
 
 12 Open Items
 =============
 
-The block is not signed off. These points remain open at run 010:
+The points below are open at run 011 or limit what its checks show:
 
-* The register-by-register RTL comparison of the sign-off fails through a
-  fault of the check. In run 010 it leaves 120 of 6,217 registers unproved,
-  every one fed by the four DCT registers (``choice[0]`` of ``sums[0]`` and
-  ``sums[4]`` in both passes) that synthesis ties to 1. A cycle-by-cycle
-  comparison of the RTL and the synthesized netlist at every output port
-  stands in for it, and it also holds the netlist to the register-map checks
-  of the main testbench's ``commits`` run. It leaves out test and scan mode,
-  the testbench's protocol monitors and the workload figures on the netlist,
-  and the ``BUSY`` polls and status checks inside the shared core reset
-  steps read the RTL only. It runs on the synthesized netlist only, and an
-  equivalence proof links that netlist to the final one.
+* The register-by-register RTL comparison of the sign-off passes, with
+  6,145 of 6,148 next states proved, but it is not a full proof. Three of
+  its 19,567 compare points (``u_pack.u_spill.block_end[0]`` to
+  ``block_end[2]``) rest on 20,000 random cycles. It compares only with
+  ``scan_en`` and ``test_mode`` at 0, and the ``scan_out`` ports are not
+  compared. The cycle-by-cycle comparison of the RTL and the synthesized
+  netlist at every output port (``scripts/rtl_lockstep.sh``) runs as an
+  extra check and compared 345,019 cycles without a mismatch in run 011.
 * At power-up the classifier's ``exceeded`` and ``activity`` registers,
   which have no reset, resolve to class 3 in the RTL but stay unknown in the
   netlist. A gate-level simulation of the chip will see unknown values on
@@ -1281,19 +1303,22 @@ The block is not signed off. These points remain open at run 010:
 * The block's density is not checked (section 9).
 * The static drop was measured with every TopMetal1 stripe fed along its
   length (section 7). The chip's drop down to the stripes adds to it.
-* The early models lower each clock-to-output table by one amount at
-  every load, and they keep the output transitions of the latest path. They
-  are held to flat timing at the 20 fF port load only. At another load the
-  early arc follows the load dependence of the latest path's driver, which
-  can differ where the earliest path enters the output's driver through
-  another input pin or with another slew. On ``mb_ready`` the latest and
-  earliest paths differ by 1.24 ns at the slow corner and 0.48 ns at the
-  fast corner (run 010). A chip's hold check on an output loaded far from
-  20 fF should be confirmed by flat timing with ``dve.v`` and the
-  extractions.
-* The ``shift`` models time ``scan_en`` and ``test_mode`` through every
-  path that they reach, including paths that their constant values close
-  in ``shift`` mode, so the arcs of those two pins can be pessimistic. No
+* The early models are exact only at the 20 fF port load of the
+  constraints, where each early arc lies 10 to 20 fs before flat timing.
+  A measurement on the database of run 010 found early arcs up to 1.4 ps
+  later than flat timing at 5 fF and up to 4.8 ps earlier at 100 fF. An
+  early arc later than flat timing makes the chip's hold check optimistic.
+* The late models come out earlier than flat timing at large loads, by up
+  to 28 ps at 600 fF on ``scan_out`` and 15.5 ps at 300 fF on
+  ``apb_rdata[11]`` (database of run 010). ``write_timing_model`` builds
+  the load tables from the table of the output's driver and leaves out the
+  port net. A chip's check on an output loaded far from 20 fF should be
+  confirmed by flat timing with ``dve.v`` and the extractions.
+* The models carry no derate and no clock uncertainty (section 2.3).
+* The early models keep the output transitions of the latest path.
+* The ``shift`` models time ``scan_en`` and ``test_mode`` with their case
+  values removed, so they include paths that those values close in
+  ``shift`` mode, and the arcs of the two pins can be pessimistic. No
   capture mode is modelled.
 * The ECO stage reroutes every port net and the whole clock trunk. Sign-off's
   parasitics check is the judge of those nets.

@@ -649,26 +649,26 @@ rows instead (section 15.3).
 
 The table below derives the outline from the netlist for which it was set
 (run record 003, First Placement and Core Size) and gives the same figures
-for run 010, the release run of commit 44e5798.
+for run 011, the release run of commit dced443.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Figure
      - Sizing netlist
-     - Run 010
+     - Run 011
    * - Standard cells before scan
      -
-     - 547,224 um2
+     - 546,375 um2
    * - Standard cells after scan
      - 641,673 um2
-     - 633,866 um2 (35,813 cells, 5,969 scan flops)
+     - 633,016 um2 (35,772 cells, 5,969 scan flops)
    * - SRAMs at their outlines
      - 558,622 um2
      - 558,622 um2
    * - Cells and SRAMs
      - 1,200,295 um2
-     - 1,192,488 um2
+     - 1,191,638 um2
    * - Core area at 53%
      - 1,200,295 / 0.53 = 2,264,708 um2
      -
@@ -680,7 +680,7 @@ for run 010, the release run of commit 44e5798.
      - same
    * - Utilization
      - 52.95%
-     - 52.61%
+     - 52.57%
    * - Die
      - 1,913.28 x 1,198.26 um (2,292,607 um2)
      - same
@@ -691,10 +691,10 @@ stays below 53% and the aspect ratio becomes 1.599. The die adds ten sites
 (4.80 um) at the west and east and one row (3.78 um) at the south and
 north, so the core corner lies on the site and row grid counted from the
 die origin. That gives 1,903.68 + 2 x 4.80 = 1,913.28 um by 1,190.70 + 2 x
-3.78 = 1,198.26 um. The floorplan check of run 010 reads 53.8% after global
+3.78 = 1,198.26 um. The floorplan check of run 011 reads 53.7% after global
 placement, which adds the port buffers and the placer's timing repair.
-After the clock tree, hold repair, routing and the ECO, run 010 holds
-1,334,751 um2 of cells and SRAMs, 58.9% of the core.
+After the clock tree, hold repair, routing and the ECO, run 011 holds
+1,328,455 um2 of cells and SRAMs, 58.6% of the core.
 
 15.2 Macro Placement
 --------------------
@@ -707,7 +707,7 @@ macro therefore faces the logic band between the two rows. The input
 buffers are flush with the west edge of the core, the segment buffers with
 the east edge, and every macro is fixed.
 
-The SRAM placement of run 010 is given below.
+The SRAM placement of run 011 is given below.
 
 .. list-table:: SRAM placement
    :header-rows: 1
@@ -791,14 +791,14 @@ different nets 1.8 um apart, so a row may end no nearer than 0.225 + 1.8 +
 NW.b1. At the sides the 2 um halo is kept, and a cell's NWell then ends at
 least 2.16 um from the macro.
 
-Rows lie on a 3.78 um grid, so the nearest rows of run 010 end 5.22 um from
+Rows lie on a 3.78 um grid, so the nearest rows of run 011 end 5.22 um from
 the input and coefficient buffers and 5.96 um from the segment buffers, on
 the pin edge of each. At the sides the nearest rows end 2.24 um from the
 east side of the coefficient buffers and 2.40 um from every other side. The
-cuts turn 315 rows into 419 and leave 929,904 of 1,249,290 sites (run 010).
+cuts turn 315 rows into 419 and leave 929,904 of 1,249,290 sites (run 011).
 The 319,386 sites removed (579,494 um2) exceed the SRAM outlines by 20,872
-um2. The standard cells of run 010 fill 37.6% of the remaining 1,687,218 um2
-of rows at the floorplan and 46.0% after the ECO. The floorplan check fails
+um2. The standard cells of run 011 fill 37.5% of the remaining 1,687,218 um2
+of rows at the floorplan and 45.6% after the ECO. The floorplan check fails
 on any row within 2.415 um of the top or bottom edge of a macro.
 
 15.4 Pin Windows
@@ -810,7 +810,7 @@ only the supply stripes (section 15.5). Every pin is 1.0 um deep from the
 die edge and 0.2 um wide.
 
 The pin windows are given below, with the pin spans read from the routed
-database of run 010.
+database of run 011.
 
 .. list-table:: Pin windows
    :header-rows: 1
@@ -882,22 +882,22 @@ The grid is built from the three layers in the table below.
 
 Some ``VDD!`` pins end within 38.8 um of the lower edge of an SRAM. The
 first Metal5 pitch falls inside that band, and the last inside the same band
-at the upper edge, so every pin is crossed in either orientation. In run 010
+at the upper edge, so every pin is crossed in either orientation. In run 011
 the 26 ``VSS`` stripes of TopMetal1 stand at x = 18.4 to 1,908.4 um and the
 25 ``VDD`` stripes at x = 56.2 to 1,870.6 um (centres), over the full height
 of the die. They are the block's supply pins. TopMetal2 is left to the chip.
 
 The grid is judged by its static drop, at most 3% of each rail, which is
-36 mV at 1.2 V. Run 010 draws 43.0 mW in the workload at the typical
-corner (7.4 mW of it in the SRAMs), 35.9 mA per rail. A ``VDD`` stripe
-serves 75.6 um of the core width and carries 35.9 x 75.6 / 1,903.68 =
-1.42 mA. The kit gives TopMetal1 a sheet resistance of 0.021 ohm per
+36 mV at 1.2 V. Run 011 draws 42.5 mW in the workload at the typical
+corner (7.4 mW of it in the SRAMs), 35.4 mA per rail. A ``VDD`` stripe
+serves 75.6 um of the core width and carries 35.4 x 75.6 / 1,903.68 =
+1.41 mA. The kit gives TopMetal1 a sheet resistance of 0.021 ohm per
 square (the kit's technology LEF), so a stripe of 2.20 um over the die
 height of 1,198.26 um has 0.021 x 1,198.26 / 2.20 = 11.4 ohm. Under a load
 spread evenly along its length, a stripe fed at both ends drops I R / 8 =
-2.0 mV at its middle, and a stripe fed at one end drops I R / 2 = 8.1 mV.
+2.0 mV at its middle, and a stripe fed at one end drops I R / 2 = 8.0 mV.
 The Metal1 rails between two stripes add about 0.015 mV (0.31 ohm per um
-of rail and 0.067 uA per um of load).
+of rail and 0.066 uA per um of load).
 
 The estimate and the measurement are compared with the limit below.
 
@@ -911,18 +911,18 @@ The estimate and the measurement are compared with the limit below.
      - 2.0 mV
      - 0.17%
    * - Stripe fed at one end, estimate
-     - 8.1 mV
-     - 0.68%
-   * - Every stripe fed along its length, run 010 after the ECO, ``VDD`` and
+     - 8.0 mV
+     - 0.67%
+   * - Every stripe fed along its length, run 011 after the ECO, ``VDD`` and
        ``VSS``
-     - 0.76 mV and 0.88 mV
-     - 0.06% and 0.07%
+     - 0.78 mV and 0.86 mV
+     - 0.07% and 0.07%
    * - Limit
      - 36 mV
      - 3%
 
 Fed at both ends, the stripe drop grows with the ratio of pitch to width
-and would reach the limit at a ratio of 607 (152 fed at one end). The grid
+and would reach the limit at a ratio of 615 (154 fed at one end). The grid
 uses 75.6 / 2.20 = 34.4, so it leaves most of the 3% to the chip whichever
 way the chip feeds it. The measured figure feeds every stripe along its
 full length, so the stripe resistance drops out
@@ -949,7 +949,7 @@ down:
 * Before the tree is built, every clock gate (``sg13g2_slgcp_1``) that
   clocks more than 32 pins is copied, and its pins are shared out by
   location. Every gate then moves to the middle of its own pins. In run
-  010, 34 gates were copied, giving 219 gates in all.
+  011, 34 gates were copied, giving 219 gates in all.
 * The SRAM clock pins are taken off the net before the tree is built,
   because the tree builder would balance them as macros and clock them far
   earlier. Afterwards each gets a copy of the leaf buffer that clocks the
@@ -964,20 +964,21 @@ The insertion delay is the latest ``clk`` arrival at any flip-flop or SRAM
 clock pin at the slow corner, each taken as the midpoint of its early and
 late arrival from the port with its modelled driver. The skew is the spread
 of those arrivals. A ``sg13g2_buf_16`` stage costs 0.11 to 0.19 ns at the
-slow corner and a clock gate about 0.22 ns. The latest sink of run 010, a
-gated register of the bit-count file, passes the port (0.04 ns), five trunk
-buffers (0.63 ns), four tree levels (0.56 ns), two delay buffers and a leaf
-(0.48 ns), a clock gate (0.22 ns) and two levels under the gate (0.29 ns).
-That is 2.21 ns late with the 5% derate and 2.108 ns at the midpoint. The
-limit of 2.7 ns leaves 0.59 ns, about four buffer stages. The earliest sink
-is another gated register of the bit-count file at 1.786 ns, whose gate
-hangs on a leaf without delay buffers, so the skew is 0.321 ns against the
-limit of 0.6 ns (6.9% of the period).
+slow corner and a clock gate 0.22 to 0.23 ns. The latest sink of run 011,
+a gated register of the packer's coder (``u_pack.u_coder.slot_area[0]``),
+passes the port (0.04 ns), five trunk buffers (0.63 ns), four tree levels
+(0.56 ns), a delay buffer and a leaf (0.36 ns), a clock gate (0.23 ns) and
+two levels under the gate (0.36 ns). That is 2.19 ns late with the 5%
+derate and 2.088 ns at the midpoint. The limit of 2.7 ns leaves 0.61 ns,
+about four buffer stages. The earliest sink is a gated register of the
+bit-count file at 1.835 ns, whose gate hangs on a leaf without delay
+buffers, so the skew is 0.253 ns against the limit of 0.6 ns (6.9% of the
+period).
 
-The clock figures of run 010 after the ECO are given below, on sign-off's
+The clock figures of run 011 after the ECO are given below, on sign-off's
 slow and fast extractions. The limits apply to ``clk`` at the slow corner.
 
-.. list-table:: Clock tree of run 010 (ns)
+.. list-table:: Clock tree of run 011 (ns)
    :header-rows: 1
 
    * - Figure
@@ -994,27 +995,27 @@ slow and fast extractions. The limits apply to ``clk`` at the slow corner.
      - 224
    * - Insertion delay
      - 2.7
-     - 2.108
-     - 0.925
-     - 1.073
-     - 0.457
+     - 2.088
+     - 0.922
+     - 1.057
+     - 0.456
    * - Earliest arrival
      -
-     - 1.786
-     - 0.794
-     - 1.017
-     - 0.433
+     - 1.835
+     - 0.813
+     - 1.015
+     - 0.432
    * - Mean arrival
      -
-     - 1.964
-     - 0.868
-     - 1.038
+     - 1.952
+     - 0.862
+     - 1.040
      - 0.444
    * - Skew
      - 0.6
-     - 0.321
-     - 0.132
-     - 0.057
+     - 0.253
+     - 0.109
+     - 0.042
      - 0.024
 
 15.7 Routing Layers
@@ -1037,7 +1038,7 @@ The use of each metal layer is given below.
    * - TopMetal2
      - not used, left to the chip
 
-Global routing of run 010 used 45.0% of Metal2, 44.3% of Metal3, 13.3% of
+Global routing of run 011 used 44.7% of Metal2, 44.3% of Metal3, 12.9% of
 Metal4 and 7.8% of Metal5.
 
 15.8 Hold at the SRAM Inputs
@@ -1056,38 +1057,41 @@ ECO stage's reference register for the port budgets can differ from
 sign-off's.
 
 The repair inserts ``sg13g2_dlygate4sd3_1`` cells on the path from the
-driving register. Run 010 holds 1,912 of them, 1,623 from the repair after
-the tree, 288 after global routing and one from the ECO stage. The ECO
-stage found two endpoints under its margin, the worst at -0.008 ns on
-``A_DIN[21]`` of ``u_in_buf0``. 390 SRAM inputs have a delay cell on their
-path (192 ``A_BM``, 162 ``A_DIN`` and 36 ``A_ADDR`` pins), and 515 of those
-594 cells stand nearer the driving register than the macro pin.
+driving register. Run 011 holds 1,719 of them, 1,569 from the repair after
+the tree, 147 after global routing and three from the ECO stage. The ECO
+stage found three endpoints under its margin, the worst at -0.010 ns on
+``A_BM[15]`` of ``u_seg_buf0``. 397 SRAM inputs have a delay cell on their
+path (192 ``A_BM``, 169 ``A_DIN`` and 36 ``A_ADDR`` pins). Of the 586
+delay cells on those paths, counted once for each input, 514 stand nearer
+the start of the path than the macro pin.
 
-The worst hold endpoint in every mode is ``A_DIN[14]`` of ``u_seg_buf0``,
-driven by ``u_pack.port_data[14]``. Its path at the fast corner in run 010
-is given below.
+The worst hold endpoint at the fast corner, in both modes, is ``A_BM[23]``
+of ``u_seg_buf0``, driven by ``u_pack.port_mask[23]``. Its path at the
+fast corner in run 011 is given below.
 
 .. list-table:: Worst hold path, fast corner (ns)
    :header-rows: 1
 
    * - Step
      - Time
-   * - Clock at ``u_pack.port_data[14]``
-     - 0.81
+   * - Clock at ``u_pack.port_mask[23]``
+     - 0.80
    * - Register, delay cell, two buffers and wire
-     - + 0.50
-   * - Data at ``A_DIN[14]``
-     - 1.31
+     - + 0.52
+   * - Data at ``A_BM[23]``
+     - 1.32
    * - Clock at ``u_seg_buf0`` with 0.05 uncertainty, less 0.03 common path
-     - 0.95
+     - 0.96
    * - Hold time of the SRAM
      - + 0.32
    * - Required
-     - 1.28
+     - 1.29
    * - Slack (sign-off)
-     - +0.035
+     - +0.031
 
-The same endpoint has +0.157 ns at the slow corner.
+The same endpoint has +0.196 ns at the slow corner. The worst hold endpoint
+there is ``A_BM[50]`` of ``u_coef_buf0``, driven by
+``u_transform.u_write.groups[5]``, at +0.153 ns in both modes.
 
 16 Tables
 =========
