@@ -13,3 +13,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 009-register-pairing eco,eco (stopped: shift removal),0.562,0.00,-0.004,0,not run,
 010-release base,final,0.753,0.00,-0.008,0,not run,1334670
 010-release eco,eco,0.593,0.00,0.035,0,0,1334751
+011-release base,final,0.815,0.00,-0.010,0,not run,1328377
+011-release eco,eco,0.814,0.00,0.031,0,0,1328455

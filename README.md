@@ -10,31 +10,31 @@ SRAM macros and about 30,000 standard cells.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed GDS of run 010 after the ECO stage
-(`runs/010-release.rst`), drawn by `scripts/layout_picture.py`. The input
+The picture shows the routed GDS of run 011 after the ECO stage
+(`runs/011-release.rst`), drawn by `scripts/layout_picture.py`. The input
 buffers stand at the west end, the coefficient buffers in the middle and
 the segment buffers at the east end, A buffers along the north edge and B
 buffers along the south.
 
 ## Targets and results
 
-The table below compares the targets of the specification with run 010,
-`make signoff` from a clean checkout of commit 44e5798. Every figure comes
+The table below compares the targets of the specification with run 011,
+`make signoff` from a clean checkout of commit dced443. Every figure comes
 from that run.
 
-| Target | Limit | Measured in run 010 | Source |
+| Target | Limit | Measured in run 011 | Source |
 |---|---|---|---|
 | Segment period, sustained eight-segment run | at most 7,100 cycles | 2,906 cycles on the RTL and on the final netlist | sign-off `bench` and `gatesim`, run `workload` |
 | Latency, last input beat to first output word | at most 9,000 cycles at 8 lanes, 1,920 more per further trial pass | 6,292 cycles at 16 lanes (one trial pass) | sign-off `bench` and `goals` |
 | Die area | at most 2,292,607 um2 | 2,292,607 um2 (1,913.28 x 1,198.26 um) | sign-off `goals` |
-| Synthesized cells | about 31,000 | 37,792 (29,740 without buffers and ties) | sign-off `size` |
-| Utilization after scan, before the clock tree | 53% | 53.8% (cells 660,578 um2, SRAMs 558,622 um2) | floorplan check on the placed database |
-| Setup slack, 8.695 ns, 5% OCV | at least 0 | +0.593 ns (func, slow); shift +7.760 ns | sign-off `slack` |
-| Hold slack, every mode and corner | at least 0 | +0.035 ns (func and shift, fast); removal +0.238 ns (shift, fast) | sign-off `slack` |
-| Clock insertion delay at slow | at most 2.7 ns | 2.108 ns | clock script |
-| Clock skew at slow | at most 0.6 ns | 0.321 ns | clock script |
-| Static IR drop per rail | at most 3% | 0.06% VDD, 0.07% VSS (fed over every TopMetal1 pin) | sign-off `ir` |
-| Power in the workload | | 43.0 mW | sign-off `power` |
+| Synthesized cells | about 31,000 | 37,788 (29,699 without buffers and ties) | sign-off `size` |
+| Utilization after scan, before the clock tree | 53% | 53.7% (cells 658,137 um2, SRAMs 558,622 um2) | floorplan check on the placed database |
+| Setup slack, 8.695 ns, 5% OCV | at least 0 | +0.814 ns (func, slow); shift +7.734 ns | sign-off `slack` |
+| Hold slack, every mode and corner | at least 0 | +0.031 ns (func and shift, fast); removal +0.237 ns (func, fast), +0.267 ns (shift, fast) | sign-off `slack` |
+| Clock insertion delay at slow | at most 2.7 ns | 2.088 ns | clock script |
+| Clock skew at slow | at most 0.6 ns | 0.253 ns | clock script |
+| Static IR drop per rail | at most 3% | 0.07% VDD (0.78 mV), 0.07% VSS (0.86 mV), fed over every TopMetal1 pin | sign-off `ir` |
+| Power in the workload | | 42.5 mW | sign-off `power` |
 | DRC, LVS | clean | DRC clean with the kit's extra rules, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Scan | every flop on a chain | 16 chains, 5,969 flops, all flushed | scan shift simulation |
 
@@ -42,24 +42,22 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Status
 
-The design is not signed off. Run 010 (`runs/010-release.rst`) gives
-SIGNOFF OPEN: 29 checks pass, and the register-by-register RTL comparison
-(`rtl`) is open on its pending row.
+The design is signed off. Run 011 (`runs/011-release.rst`), `make
+signoff` from a clean checkout of commit dced443, gives SIGNOFF PASS: 30
+checks pass, and `lock`, `rebuilt`, `levels` and `record` have nothing to
+judge (the clean checkout has no lock to compare with; `signoff run --only
+lock` passes in the working repository). `signoff/pending` is empty.
 
-| Pending row | Figure in run 010 | Cause |
-|---|---|---|
-| `dve:rtl:*` | 4 RTL registers without a partner, 120 of 6,217 next states unproved; ports, outputs, clocks, resets and SRAM inputs pass | fault of the check (`tool:`): it cannot pair a register that synthesis replaces by its constant. `choice[0]` of `sums[0]` and `sums[4]` in both DCT passes has no reset and takes 1 on every clock. Keeping the four flops would need `opt -keepdc` throughout synthesis, about 200 flops and 2,100 cells added only for the check |
+The register-by-register RTL comparison (`rtl`) passes: every register of
+the RTL pairs with one of the netlist, and 6,145 of 6,148 next states are
+proved, the other three (`u_pack.u_spill.block_end[2:0]`) on 20,000 random
+cycles, as the check's own note says. `scripts/rtl_lockstep.sh` (`make
+rtl-lockstep`) runs beside it as an extra check: the RTL and the
+synthesized netlist side by side under every run of the main bench
+(345,019 cycles), every output port compared each cycle, and the netlist
+held to the register-map checks of the bench's `commits` run.
 
-`scripts/rtl_lockstep.sh` (`make rtl-lockstep`) stands in for the row. It
-runs the RTL and the synthesized netlist side by side under every run of
-the main bench (345,019 cycles in run 010), compares every output port each
-cycle, and holds the netlist to the register-map checks of the bench's
-`commits` run. `equiv` proves the final netlist equal to the synthesized
-one, and `gatesim` runs the bench on both netlists. Run 009
-(`runs/009-register-pairing.rst`) traces the comparison's earlier 194
-unpaired registers to two synthesis steps, which the flow now leaves out.
-
-The project's own scripts passed on run 010's ECO database, run by `make
+The project's own scripts passed on run 011's ECO database, run by `make
 signoff`: the scan shift simulation through all 16 chains, the four-state
 check, the floorplan check, the clock script, the register file's report,
 the lockstep comparison and the views check.
@@ -75,16 +73,26 @@ constant, not a register (64 bits over the two passes, four of them those
 registers). The datapath and its pipeline are unchanged. Release 1.1 is a
 full run from the changed RTL, so no ECO patch is kept for it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run 010's database, built by `make signoff` from commit
-44e5798. The commits after it add the run's records and documents, and a
-lockstep self-test that no longer depends on the mapped gate of one flop
-(`make rtl-lockstep-bad`, which `make signoff` does not run); they change
-no input of the flow or the sign-off. `make views` writes the hand-off
-views of the final ECO database into `build/views/`, and `make
-views-check` reads them back and compares the timing models with flat
-timing of the routed block (`make signoff` runs both):
+Release 1.1 is run 011's database, built by `make signoff` from commit
+dced443 (`runs/011-release.rst`). Against release 1.0 it changes two
+things. The DCT decode bits that never vary are constants in the RTL, so
+the register comparison passes and its pending row is gone. The hand-off
+timing models now come in `func` and `shift` mode, late and early at both
+corners: the early models give each output's earliest clock to output for
+the chip's hold checks, where release 1.0 gave only the latest (1.057 ns
+late on `mb_ready` at slow). Their supplies are `pg_pin` groups, and the
+resolved SDC files name the database and the extraction relative to the
+repository. The commits after dced443 add the run's records and documents
+only.
+
+Release 1.0 was run 010's database, from commit 44e5798.
+
+`make views` writes the hand-off views of the final ECO database into
+`build/views/`, one session for each timing model with only its own
+corner loaded, and `make views-check` reads them back and compares every
+model with flat timing of the routed block (`make signoff` runs both):
 
 | View | Content |
 |---|---|
@@ -127,7 +135,7 @@ four-state reset check, takes the flow through global placement, and runs
 | `make scan-shift` | the scan shift simulation of every chain on the ECO database |
 | `make clock-report`, `make bitcount-report` | insertion delay and skew of both clocks at slow and fast, and the register file's slack by port group, on sign-off's extraction |
 | `make rtl-lockstep`, `make rtl-lockstep-bad` | the RTL and the synthesized netlist compared cycle by cycle with the register-map checks, and the same on two damaged netlists, which must fail |
-| `make views`, `make views-check`, `make views-check-bad` | the hand-off views, their read-back check, and the check on an abstract without one pin, which must fail |
+| `make views`, `make views-check`, `make views-check-bad` | the hand-off views, their read-back check, and the check on two damaged copies (an abstract without one pin, an early model with one arc 0.1 ns late), each of which must fail |
 | `make signoff` | every stage to GDS and the ECO, then the whole sign-off, the project's own checks and the views |
 
 `build/` may be a link to a folder outside the checkout.
@@ -150,34 +158,38 @@ four-state reset check, takes the flow through global placement, and runs
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/010-release.rst` describes the run behind it. The surviving mutants
-of the default draw, and why no port shows them, are listed in
+`signoff/pending` is empty: no check of run 011 is open. The surviving
+mutants of the default draw, and why no port shows them, are listed in
 `tb/mutants.rst`. Further open points:
 
-- The lockstep comparison that stands in for the register comparison holds
-  `test_mode` and `scan_en` at 0 and does not compare `scan_out`, so test
+- The register comparison and the lockstep comparison both hold
+  `test_mode` and `scan_en` at 0 and do not compare `scan_out`, so test
   and scan mode rest on the scan shift simulation. The bench's protocol
   monitors (`mb_ready` during reset and configuration, `dif_valid` during
   reset, `dif_` data held while `dif_ready` is low, `apb_ready` during APB
-  reset) do not run in it, the BUSY polls and the status checks inside the
-  shared core-reset steps read only the RTL, and the workload figures are
-  not checked on the netlist. It runs on the synthesized netlist, which
-  `equiv` links to the final one.
+  reset) do not run in the lockstep comparison, the BUSY polls and the
+  status checks inside the shared core-reset steps read only the RTL, and
+  the workload figures are not checked there.
 - At power-up `dve_class` resolves the unknown `exceeded` and `activity`
   registers, which have no reset, to class 3 in the RTL, while the netlist
   keeps them unknown. The lockstep comparison therefore compares the SRAM
   data and mask pins only while the macro writes.
 - Only the shift mode of scan is constrained and simulated. A capture mode
-  with `test_mode` high and `scan_en` low has no constraints.
+  with `test_mode` high and `scan_en` low has no constraints. The flow
+  times `scan_en` into the clock gates' test inputs at the functional
+  period, which no sign-off mode does, and reads -0.030 ns there after
+  the ECO (run 011).
 - Sign-off's DRC notes that it did not check density. The block holds no
   metal or active fill beyond the flow's filler cells, so its density is
   not known to meet the kit's rules. Fill is the chip's.
-- The timing models have one clock-to-output arc for each output, from the
-  latest path, so the chip's hold checks on the block's outputs are
-  optimistic (by up to 1.06 ns on `mb_ready` at slow in run 010's views).
-  They carry no derate or uncertainty, cover the func mode only, and give
-  `VDD` and `VSS` as plain pins.
+- The early timing models are exact at the constraints' 20 fF port load
+  only. On run 010's database the early arcs came up to 1.4 ps later than
+  flat timing at 5 fF, and the late arcs up to 28 ps earlier than flat
+  timing at 600 fF on `scan_out`, since `write_timing_model` builds the
+  load tables from the output driver's own table and leaves out the port
+  net. The models carry no derate or uncertainty, the early models keep
+  the latest path's output transitions, and the `shift` models time
+  `scan_en` and `test_mode` with their case values removed.
 - The flow repairs hold on estimated parasitics, which load the SRAM input
   nets at about twice their extracted value, so the 0.15 ns margin of the
   repair shrinks on the routed block (`runs/009-register-pairing.rst`).
