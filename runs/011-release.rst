@@ -327,6 +327,25 @@ commit dced443 (with uncommitted changes)": ``--record`` rewrites
 ``runs/signoff.csv`` before ``make views`` runs, so the checkout is no
 longer clean at that point.
 
+Release bars
+------------
+
+After the run, ``signoff run signoff/dve.toml --release`` ran in the
+working repository on run 011's databases (``-D base=... -D results=...``,
+``--out build/signoff/release-1.1``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1216 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dve: 32 passed; not applicable: rebuilt, levels
+
+Here ``lock`` compared the limits with the locked copy and ``record`` the
+figures with ``runs/signoff.csv``. At the release bars the DRC leaves out
+the kit's extra rules for a design of this size; the ``make signoff`` run
+above ran them and found no marker.
+
 Not checked
 -----------
 

@@ -47,6 +47,8 @@ signoff` from a clean checkout of commit dced443, gives SIGNOFF PASS: 30
 checks pass, and `lock`, `rebuilt`, `levels` and `record` have nothing to
 judge (the clean checkout has no lock to compare with; `signoff run --only
 lock` passes in the working repository). `signoff/pending` is empty.
+`signoff run --release` on run 011's databases, in the working repository,
+also gives SIGNOFF PASS (32 passed, with `lock` and `record`).
 
 The register-by-register RTL comparison (`rtl`) passes: every register of
 the RTL pairs with one of the netlist, and 6,145 of 6,148 next states are
