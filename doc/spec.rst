@@ -246,10 +246,12 @@ mode 1, because R[y][0] lies within -362 to 359, so it fits ten bits.
 --------------
 
 Position 0 of the scan is the DC coefficient. Positions 1 to 63 follow the
-zigzag order in mode 0. In mode 1 they follow the same zigzag over the
-interleaved row index v' = 2 (v mod 4) + (v div 4), so that the sum and
-difference coefficients of one vertical frequency are neighbours. Both
-orders are listed in section 16.
+zigzag order in mode 0. In mode 1 they follow the 2-4-8 scan of IEC
+61834-2 (the scan of the 2-4-8 DCT mode): each place of a scan over the
+4 x 8 half block (v mod 4, u) gives its sum coefficient (row v mod 4) and
+then its difference coefficient (row 4 + v mod 4), so that positions 0 to
+5 hold raster indices 0, 32, 1, 33, 8 and 40. Both orders are listed in
+section 16.
 
 4.8 Coefficient Buffer Format
 -----------------------------

@@ -68,7 +68,15 @@ def _zigzag():
 
 # SCAN[mode][i] = (v, u) of scan position i
 SCAN_88 = _zigzag()
-SCAN_248 = [((vv // 2) if vv % 2 == 0 else 4 + vv // 2, u) for vv, u in SCAN_88]
+# 2-4-8 scan of IEC 61834-2 as raster indices 8v+u (rows 0 to 3 the sums,
+# rows 4 to 7 the differences): each place of the scan over the 4 x 8 half
+# block (v mod 4, u) gives its sum coefficient and then its difference.
+_SCAN_248_RASTER = [
+     0, 32,  1, 33,  8, 40,  2, 34,  9, 41, 16, 48, 24, 56, 17, 49,
+    10, 42,  3, 35,  4, 36, 11, 43, 18, 50, 25, 57, 26, 58, 19, 51,
+    12, 44,  5, 37,  6, 38, 13, 45, 20, 52, 27, 59, 28, 60, 21, 53,
+    14, 46,  7, 39, 15, 47, 22, 54, 29, 61, 30, 62, 23, 55, 31, 63]
+SCAN_248 = [(index // 8, index % 8) for index in _SCAN_248_RASTER]
 SCAN = [SCAN_88, SCAN_248]
 
 # ============================================================================

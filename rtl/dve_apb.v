@@ -551,14 +551,16 @@ wire status_pending = (coded_count != 4'd0)
 
 wire status_send = status_pending & ~status_request & ~status_acknowledge_seen;
 
-// Events of the sending cycle stay in the cleared accumulators.
+// Events of the sending cycle stay in the cleared accumulators. The coded
+// and overflowed accumulators saturate at 15; the dropped one is kept
+// below 16 by mb_ready.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
         coded_count <= 4'd0;
     else if (status_send)
         coded_count <= {3'd0, segment_coded};
     else
-        coded_count <= coded_count + {3'd0, segment_coded};
+        coded_count <= coded_count + {3'd0, segment_coded & (coded_count != 4'd15)};
 end
 
 always @(posedge clk or negedge rst_n) begin
@@ -576,7 +578,7 @@ always @(posedge clk or negedge rst_n) begin
     else if (status_send)
         overflowed_count <= {3'd0, segment_overflowed};
     else
-        overflowed_count <= overflowed_count + {3'd0, segment_overflowed};
+        overflowed_count <= overflowed_count + {3'd0, segment_overflowed & (overflowed_count != 4'd15)};
 end
 
 assign dropped_full = dropped_count == 4'd15;

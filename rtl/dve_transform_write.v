@@ -29,40 +29,52 @@ module dve_transform_write (
   // ==========================================================================
 
   // Word (bits 6:3) and slot (bits 2:0) of raster index 8v+u, mode 1 in the
-  // upper half. Mode 0 follows the zigzag over (v, u); mode 1 follows it
-  // over the interleaved row 2 (v mod 4) + v div 4.
+  // upper half. Mode 0 follows the zigzag over (v, u). Mode 1 follows the
+  // 2-4-8 scan of IEC 61834-2, listed in SCAN_248 by position (position 0 in
+  // the low bits): each place of the scan over the 4 x 8 half block
+  // (v mod 4, u) gives its sum coefficient and then its difference
+  // coefficient.
+  localparam [6*64-1:0] SCAN_248 = {
+    6'd63, 6'd31, 6'd55, 6'd23, 6'd62, 6'd30, 6'd61, 6'd29,
+    6'd54, 6'd22, 6'd47, 6'd15, 6'd39, 6'd7, 6'd46, 6'd14,
+    6'd53, 6'd21, 6'd60, 6'd28, 6'd59, 6'd27, 6'd52, 6'd20,
+    6'd45, 6'd13, 6'd38, 6'd6, 6'd37, 6'd5, 6'd44, 6'd12,
+    6'd51, 6'd19, 6'd58, 6'd26, 6'd57, 6'd25, 6'd50, 6'd18,
+    6'd43, 6'd11, 6'd36, 6'd4, 6'd35, 6'd3, 6'd42, 6'd10,
+    6'd49, 6'd17, 6'd56, 6'd24, 6'd48, 6'd16, 6'd41, 6'd9,
+    6'd34, 6'd2, 6'd40, 6'd8, 6'd33, 6'd1, 6'd32, 6'd0
+  };
+
   function [7*128-1:0] placement_table;
     input unused;
-    integer mode;
     integer row;
     integer column;
-    integer line;
     integer diagonal;
     integer preceding;
     integer position;
     begin
       placement_table = {7*128{1'b0}};
-      for (mode = 0; mode < 2; mode = mode + 1) begin
-        for (row = 0; row < 8; row = row + 1) begin
-          for (column = 0; column < 8; column = column + 1) begin
-            line     = (mode == 1) ? 2 * (row % 4) + row / 4 : row;
-            diagonal = line + column;
+      for (row = 0; row < 8; row = row + 1) begin
+        for (column = 0; column < 8; column = column + 1) begin
+          diagonal = row + column;
 
-            // cells on the earlier diagonals
-            if (diagonal < 8)
-              preceding = diagonal * (diagonal + 1) / 2;
-            else
-              preceding = 64 - (15 - diagonal) * (16 - diagonal) / 2;
+          // cells on the earlier diagonals
+          if (diagonal < 8)
+            preceding = diagonal * (diagonal + 1) / 2;
+          else
+            preceding = 64 - (15 - diagonal) * (16 - diagonal) / 2;
 
-            // odd diagonals run down the lines, even ones up
-            if (diagonal % 2 == 1)
-              position = preceding + line - ((diagonal < 8) ? 0 : diagonal - 7);
-            else
-              position = preceding + ((diagonal < 8) ? diagonal : 7) - line;
-            placement_table[7*(64*mode + 8*row + column) +: 7] = 8 * (position / 6) + position % 6;
-          end
+          // odd diagonals run down the rows, even ones up
+          if (diagonal % 2 == 1)
+            position = preceding + row - ((diagonal < 8) ? 0 : diagonal - 7);
+          else
+            position = preceding + ((diagonal < 8) ? diagonal : 7) - row;
+          placement_table[7*(8*row + column) +: 7] = 8 * (position / 6) + position % 6;
         end
       end
+      for (position = 0; position < 64; position = position + 1)
+        placement_table[7*(64 + SCAN_248[6*position +: 6]) +: 7] =
+          8 * (position / 6) + position % 6;
     end
   endfunction
 
