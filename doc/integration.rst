@@ -1075,8 +1075,9 @@ Each domain has its own reset, asserted asynchronously and released through
 a two-stage synchronizer in its own clock (Turnstone-DVE Interface,
 section 8). At power-up the chip applies the resets as follows:
 
-1. Assert ``rst_n`` and ``presetn`` together. The outputs take their reset
-   values without a running clock.
+1. Assert ``rst_n`` and ``presetn`` together. The outputs other than
+   ``dif_data`` and ``apb_rdata`` take their reset values without a running
+   clock.
 2. Reset the tape formatter with ``rst_n``, because a payload cut by a core
    reset cannot be finished.
 3. Hold each reset low for at least two cycles of its clock.

@@ -38,7 +38,7 @@ Port                   Dir  Width  Clock       Edge   Reset  Meaning
 ``mb_valid``           in   1      ``clk``     west          a beat is offered
 ``mb_last``            in   1      ``clk``     west          the beat is beat 480 of a segment
 ``mb_ready``           out  1      ``clk``     west   0      the input can accept a beat
-``dif_data[31:0]``     out  32     ``clk``     east   0      four payload bytes, first byte in bits 31:24
+``dif_data[31:0]``     out  32     ``clk``     east          four payload bytes, first byte in bits 31:24
 ``dif_valid``          out  1      ``clk``     east   0      a beat is offered
 ``dif_last``           out  1      ``clk``     east   0      the beat is beat 20 of a payload
 ``dif_ready``          in   1      ``clk``     east          the formatter can accept a beat
@@ -47,7 +47,7 @@ Port                   Dir  Width  Clock       Edge   Reset  Meaning
 ``apb_write``          in   1      ``pclk``    south         1 for a write, 0 for a read
 ``apb_addr[11:0]``     in   12     ``pclk``    south         byte offset of the register
 ``apb_wdata[31:0]``    in   32     ``pclk``    south         write data
-``apb_rdata[31:0]``    out  32     ``pclk``    south  0      read data
+``apb_rdata[31:0]``    out  32     ``pclk``    south         read data
 ``apb_ready``          out  1      ``pclk``    south  0      the transfer completes in this cycle
 ``apb_slverr``         out  1      ``pclk``    south  0      the transfer completes with an error
 ``test_mode``          in   1      static      south         1 in scan modes, bypasses the reset synchronizers
@@ -91,6 +91,8 @@ Beat 480 without ``mb_last``       The beats so far are discarded, and so are al
 =================================  ==================================================================
 
 Each discard sets FRAMING and adds one to SEGMENTS_DROPPED (section 6.4).
+A discard is counted at the beat that begins it: the beat with ``mb_last``
+in the second case, beat 480 in the third.
 Beats of a discard are accepted at the normal rate and dropped.
 
 3.3 Ready
@@ -101,8 +103,8 @@ Beats of a discard are accepted at the normal rate and dropped.
 * the core is out of reset and has taken a configuration since its reset
   ended (section 8.2),
 * an input buffer is assigned to the input, or a discard is in progress,
-* the core holds fewer than 15 dropped segments that it has not yet
-  reported to the APB side.
+* the core's dropped accumulator (section 6.4) is below 15. Drops in an
+  open status transfer are not counted.
 
 An input buffer is assigned when the buffer next in turn has been read by
 the transform. Within a segment ``mb_ready`` falls only through the third
@@ -115,7 +117,8 @@ A beat is transferred at a rising edge of ``clk`` at which ``dif_valid`` and
 ``dif_ready`` are both high. Once ``dif_valid`` is high it stays high, with
 ``dif_data`` and ``dif_last`` unchanged, until the beat is transferred.
 ``dif_valid`` can be low between two beats of a payload, and the formatter
-must not depend on consecutive beats.
+must not depend on consecutive beats. ``dif_data`` is not reset and is
+valid only while ``dif_valid`` is high.
 
 Segments leave in arrival order. Each segment is sent as the payloads of
 macroblocks 0 to 4 in order, each payload as beats 1 to 20. Beat w carries
@@ -137,8 +140,8 @@ continues with an access phase in which both are high. ``apb_addr``,
 Every transfer has exactly one wait state. ``apb_ready`` is low in the first
 cycle of the access phase and high in the second, and ``apb_rdata`` and
 ``apb_slverr`` are valid in that second cycle. In all other cycles
-``apb_rdata`` is zero and ``apb_slverr`` is low, and ``apb_rdata`` is also
-zero when a write or an error completes. A write takes effect at the
+``apb_slverr`` is low, and ``apb_rdata`` is valid only in the cycle in which
+a read completes. A write takes effect at the
 ``pclk`` edge that ends the second access cycle. A read returns the register
 as it stood at the edge that ends the first access cycle.
 
@@ -152,9 +155,9 @@ The registers are listed below. Offsets are byte addresses on ``apb_addr``,
 and the registers are 32 bits wide. Registers 0x004 to 0x014 are the
 staging registers.
 
-======  ===================  =======  ==========  =================================
+======  ===================  =======  ==========  =====================================================
 Offset  Name                 Access   Reset       Content
-======  ===================  =======  ==========  =================================
+======  ===================  =======  ==========  =====================================================
 0x000   ID                   RO       0x44564531  block identifier
 0x004   CONTROL              RW       0x00000000  DCT mode override
 0x008   CLASS_THRESHOLD_1    RW       0x00000100  activity bound of class 0
@@ -165,9 +168,9 @@ Offset  Name                 Access   Reset       Content
 0x01C   STATUS               RO, W1C  0x00000000  busy and sticky flags
 0x020   SEGMENTS_CODED       RO       0x00000000  segments sent
 0x024   SEGMENTS_DROPPED     RO       0x00000000  segments discarded by framing
-0x028   SEGMENTS_OVERFLOWED  RO       0x00000000  segments coded with dropped bits
+0x028   SEGMENTS_OVERFLOWED  RO       0x00000000  segments that fit at no QNO, counted at the selection
 0x02C   PARAMETERS           RO       0x00000030  build parameters
-======  ===================  =======  ==========  =================================
+======  ===================  =======  ==========  =====================================================
 
 PARAMETERS holds the parameters the block is built with. At ``LANES`` = 16
 it reads 0x00000030, with 16 in bits 4:0 and P = 1 in bits 9:5. The
@@ -240,7 +243,8 @@ raises the status request. At one ``pclk`` edge the APB side adds the three
 amounts to SEGMENTS_CODED, SEGMENTS_DROPPED and SEGMENTS_OVERFLOWED, sets
 FRAMING when the dropped amount is non-zero and sets OVERFLOW when the
 overflowed amount is non-zero. A segment counts as coded when the last beat
-of its last payload is transferred.
+of its last payload is transferred. SEGMENTS_OVERFLOWED counts segments that
+fit at no QNO, counted at the selection.
 
 An event waits for at most one open transfer and then its own. With
 two-flop synchronizers in each direction it reaches the counters within
@@ -347,7 +351,8 @@ outcomes where a transfer meets a handshake are listed below.
 -------------------------
 
 Each domain has a reset of its own. It is asserted asynchronously, and the
-outputs of the domain take their reset values without a running clock. It
+outputs of the domain take their reset values (section 2) without a running
+clock. ``dif_data`` and ``apb_rdata`` have none. It
 is released through a two-stage synchronizer in the domain's clock, so the
 reset of the domain ends at the second rising edge of its clock after the
 reset pin rises. In ``test_mode`` the synchronizers are bypassed and the
@@ -377,14 +382,17 @@ section 3.2, at the cost of one dropped segment.
 8.3 APB Reset Alone
 -------------------
 
-While ``presetn`` is low, ``apb_ready`` and ``apb_slverr`` are low and
-``apb_rdata`` is zero, so a transfer waits. The staging registers, the held
+While ``presetn`` is low, ``apb_ready`` and ``apb_slverr`` are low, so a
+transfer waits. The staging registers, the held
 set, the counters and the flags return to their reset values, an open
 configuration request is dropped and BUSY is clear. The core keeps its
 shadow set and discards a capture in progress, so the defaults cannot reach
-the core through a cut commit. The core keeps coding. Its status events wait
-in the accumulators and are counted after the reset ends, and the input
-stops through ``mb_ready`` once 15 dropped segments are waiting.
+the core through a cut commit. The core keeps coding. Up to 15 events of each
+kind wait in the accumulators, besides those of an open status transfer,
+and are counted after the reset ends. Later coded and overflowed events are
+lost, and the input stops through ``mb_ready`` once 15 dropped segments are
+waiting. The amounts of a status transfer that is open when ``presetn``
+falls may be counted again after the reset ends.
 
 8.4 First Cycle after a Reset
 -----------------------------

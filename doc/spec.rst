@@ -31,7 +31,8 @@ Everything in this document is bit exact. The reference model in
 ----------
 
 The stages below run in order for each segment and are decoupled by two
-buffers each, so that up to four segments are in flight. P = ceil(16 /
+buffers each, so that up to six segments are in flight, one in each
+buffer. P = ceil(16 /
 ``LANES``) is the number of trial passes.
 
 .. list-table:: Stages of one segment
@@ -109,8 +110,8 @@ segment ends at the output, with the input at full rate and ``dif_ready``
 held high.
 
 The latency from the last input beat of a segment to its first output word,
-with the pipeline empty and no stall, must be at most 9,000 cycles at
-P = 2, and at most 9,000 + 1,920 x (P - 2) cycles otherwise.
+with the pipeline empty and no stall, must be at most 9,000 + 1,920 x
+max(P - 2, 0) cycles.
 
 3 Input Stream
 ==============
@@ -147,8 +148,9 @@ start of each segment.
        beat 1.
 
 Each discard sets the sticky framing flag and adds one to the dropped
-segment count (section 11). During a discard the input accepts and drops
-beats.
+segment count (section 11). A discard is counted at the beat that begins
+it: the beat with ``mb_last`` in the second case, beat 480 in the third.
+During a discard the input accepts and drops beats.
 
 3.3 Ready
 ---------
@@ -158,8 +160,8 @@ beats.
 * the core is out of reset and has taken a configuration since its reset
   ended (section 12),
 * an input buffer is assigned to the input, or a discard is in progress,
-* the core's count of dropped segments not yet reported to the APB side is
-  below its maximum of 15.
+* the core's dropped accumulator (section 11.4) is below 15. Drops in an
+  open status transfer are not counted.
 
 An input buffer is assigned to the input when the buffer in turn is free.
 ``mb_ready`` may fall between two beats of a segment only for the last
@@ -405,8 +407,9 @@ bit first. Bit j of the payload is bit 7 - (j mod 8) of byte j div 8.
      - block Cb area
 
 Each block area starts with the DC value in 9 bits (two's complement), the
-DCT mode in 1 bit and the class in 2 bits. The remaining 100 bits of a Y
-area and 68 bits of a C area are the AC space of the block.
+DCT mode in 1 bit and the class in 2 bits. Every field is written most
+significant bit first. The remaining 100 bits of a Y area and 68 bits of a
+C area are the AC space of the block.
 
 9.2 Code Streams
 ----------------
@@ -466,8 +469,9 @@ beats on ``dif_data``. A beat is transferred in a cycle in which
 ``dif_valid`` and ``dif_ready`` are both high. Beat w (1 to 20) of a payload carries
 word 20m + w - 1 of the segment buffer, so byte 0 is in bits 31:24. Beat 20
 holds byte 76 in bits 31:24 and zeros below, and ``dif_last`` is high with
-it. ``dif_valid`` does not fall while a payload is waiting, and ``dif_data``
-and ``dif_last`` hold while ``dif_valid`` is high and ``dif_ready`` low.
+it. ``dif_valid`` can be low between two beats of a payload, and the
+formatter must not depend on consecutive beats. ``dif_data`` and
+``dif_last`` hold while ``dif_valid`` is high and ``dif_ready`` low.
 
 11 Configuration and Status
 ===========================
@@ -527,8 +531,9 @@ three amounts to SEGMENTS_CODED, SEGMENTS_DROPPED and SEGMENTS_OVERFLOWED,
 sets FRAMING when the dropped amount is non-zero and OVERFLOW when the
 overflowed amount is non-zero, and acknowledges. No dropped event is lost,
 because ``mb_ready`` is held low while the dropped accumulator is at 15.
-The coded and overflowed accumulators saturate at 15, which a running
-``pclk`` never lets them reach.
+The coded and overflowed accumulators saturate at 15, which they reach
+only while ``presetn`` is held low or ``pclk`` is stopped. Later events of
+those kinds are lost.
 
 12 Resets, Clocks and Modes
 ===========================
