@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=commits",
-      "+test=budget"
+      "+test=budget",
+      "+test=status_saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,6 +21,16 @@ module dve_tb;
   localparam int LATENCY_LIMIT  = 9000;
   localparam int PASS_CYCLES    = 1920;
 
+  // Seventeen events behind one open status transfer overfill a four-bit
+  // accumulator by two.
+  localparam int SATURATION_SEGMENTS = 17;
+
+  // Payload beats 1 and 2 of the scan_248 segment. The difference
+  // coefficient (4, 0) is at position 1 of the 2-4-8 scan of IEC 61834-2,
+  // so each block codes (0, 64) by the 16-bit escape and ends at once.
+  localparam logic [31:0] SCAN_248_BEAT_1 = 32'h0F00_4FE8;
+  localparam logic [31:0] SCAN_248_BEAT_2 = 32'h0600_0000;
+
   // ===========================================================================
   // Ports and design
   // ===========================================================================
@@ -97,10 +107,17 @@ module dve_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk is offset so that its edges drift against clk
+  // pclk is offset so that its edges drift against clk, and it stops low
+  // while pclk_stopped is set
+  bit      pclk_stopped   = 1'b0;
+
   initial begin
     #3.1;
-    forever #10.0 pclk = ~pclk;
+    forever begin
+      #10.0;
+      if (!pclk_stopped || pclk)
+        pclk = ~pclk;
+    end
   end
 
   always @(posedge clk) begin
@@ -269,6 +286,7 @@ module dve_tb;
   // ===========================================================================
 
   logic [31:0] expect_queue  [$];
+  logic [31:0] expect_mask   [$];
   string       expect_label  [$];
   int          output_position   = 0;
   int          output_qno        = 0;
@@ -313,8 +331,9 @@ module dve_tb;
         if (dif_last != (beat == PAYLOAD_WORDS - 1))
           fail($sformatf("%s payload %0d: dif_last %0d on beat %0d", expect_label[segment],
                          (output_position / PAYLOAD_WORDS) % 5, dif_last, beat + 1));
-        if (dif_data != expect_queue[output_position]) begin
-          bit_index = 32*beat + first_difference(expect_queue[output_position], dif_data);
+        if ((dif_data & expect_mask[output_position]) != expect_queue[output_position]) begin
+          bit_index = 32*beat + first_difference(expect_queue[output_position],
+                                                 dif_data & expect_mask[output_position]);
           fail($sformatf("%s payload %0d beat %0d: dif_data %08h, expected %08h (bit %0d, %s; QNO %0d, expected %0d)",
                          expect_label[segment], (output_position / PAYLOAD_WORDS) % 5, beat + 1,
                          dif_data, expect_queue[output_position], bit_index, payload_region(bit_index),
@@ -344,8 +363,10 @@ module dve_tb;
   end
 
   task automatic expect_segment(input int segment);
-    for (int word = 0; word < SEGMENT_WORDS; word++)
+    for (int word = 0; word < SEGMENT_WORDS; word++) begin
       expect_queue.push_back(case_output[segment*SEGMENT_WORDS + word][31:0]);
+      expect_mask.push_back(32'hFFFF_FFFF);
+    end
     expect_label.push_back($sformatf("%s segment %0d", case_name, segment));
   endtask
 
@@ -368,6 +389,7 @@ module dve_tb;
     input_position   = 0;
     input_in_segment = 1'b0;
     expect_queue.delete();
+    expect_mask.delete();
     expect_label.delete();
     output_position  = 0;
   endtask
@@ -637,6 +659,8 @@ module dve_tb;
     watchdog_limit = 110000;
     power_on();
     send_dct_modes();
+    send_scan_248();
+    expect_counts(5, 0, 0);
   endtask
 
   task automatic run_framing();
@@ -789,6 +813,93 @@ module dve_tb;
     expect_counts(4, 0, 0);
   endtask
 
+  // Every block alternates rows of samples 144 and 112 and takes the 2-4-8
+  // mode. The thirty blocks are equal, every macroblock is coded at QNO 15
+  // and no code stream overflows its area, so the five payloads share their
+  // first 64 bits. The other beats are framed and counted only.
+  task automatic send_scan_248();
+    phase = "2-4-8 segment";
+    for (int beat = 0; beat < SEGMENT_BEATS; beat++)
+      input_queue.push_back({beat == SEGMENT_BEATS - 1,
+                             (beat / 2) % 2 ? 32'h7070_7070 : 32'h9090_9090});
+    for (int macroblock = 0; macroblock < 5; macroblock++)
+      for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+        expect_queue.push_back((word == 0) ? SCAN_248_BEAT_1 :
+                               (word == 1) ? SCAN_248_BEAT_2 : 32'h0);
+        expect_mask.push_back((word < 2) ? 32'hFFFF_FFFF : 32'h0);
+      end
+    expect_label.push_back("scan_248 segment");
+    wait_output_done();
+  endtask
+
+  // Events that find no running APB side pile up behind one open status
+  // transfer. Both sets of counts start from zero, because an APB reset
+  // clears the counters.
+  task automatic run_status_saturation();
+    logic [31:0] overflowed;
+
+    watchdog_limit = 140000;
+    power_on();
+    wait (mb_ready === 1'b1);
+
+    // Coded segments during an APB reset. The flat case has no 2-4-8 block,
+    // so this part does not depend on the scan order.
+    load_case("flat", 1);
+    phase = "segments coded during an APB reset";
+    @(negedge pclk);
+    presetn = 1'b0;
+    for (int segment = 0; segment < SATURATION_SEGMENTS; segment++)
+      send_segment(0);
+    wait_output_done();
+    @(negedge pclk);
+    presetn = 1'b1;
+    phase = "counts after the APB reset";
+    repeat (60) @(posedge pclk);
+    expect_register(REG_CODED,      32'd16);
+    expect_register(REG_DROPPED,    32'd0);
+    expect_register(REG_OVERFLOWED, 32'd0);
+    expect_register(REG_STATUS,     32'h0);
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+
+    // A segment reports its overflow at selection and its coding only when
+    // it has left, so the first segment is counted as overflowed before pclk
+    // stops. Its coding then opens the transfer that stays pending, and the
+    // other sixteen overflows and codings fill both accumulators. OVERFLOW
+    // is cleared first, so only the saturated accumulator can set it again.
+    load_case("noise", 1);
+    if (case_overflow(0) != 1)
+      fail("noise case does not overflow");
+    phase = "first overflowed segment";
+    send_segment(0);
+    overflowed = 0;
+    while (overflowed == 0)
+      read_register(REG_OVERFLOWED, overflowed);
+    write_register(REG_STATUS, STATUS_OVERFLOW);
+    repeat (20) @(posedge pclk);
+    @(negedge pclk);
+    pclk_stopped = 1'b1;
+    if (output_position == expect_queue.size())
+      fail("first overflowed segment left before pclk stopped");
+
+    phase = "segments overflowed with pclk stopped";
+    wait_output_done();
+    for (int segment = 1; segment < SATURATION_SEGMENTS; segment++)
+      send_segment(0);
+    wait_output_done();
+    pclk_stopped = 1'b0;
+    phase = "counts after pclk restarts";
+    repeat (60) @(posedge pclk);
+    expect_register(REG_CODED,      32'd16);
+    expect_register(REG_DROPPED,    32'd0);
+    expect_register(REG_OVERFLOWED, 32'd16);
+    expect_register(REG_STATUS,     STATUS_OVERFLOW);
+  endtask
+
   // ===========================================================================
   // Run selection
   // ===========================================================================
@@ -800,18 +911,19 @@ module dve_tb;
       fail("no +test= given");
     $display("run %s, clk period %0.3f ns", test_name, clk_period_ns);
     case (test_name)
-      "workload":   run_workload();
-      "stall":      run_stall();
-      "flat_first": run_flat_first();
-      "caption":    run_caption();
-      "noise":      run_noise();
-      "modes":      run_modes();
-      "framing":    run_framing();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "commits":    run_commits();
-      "budget":     run_budget();
-      default:      fail({"unknown test ", test_name});
+      "workload":          run_workload();
+      "stall":             run_stall();
+      "flat_first":        run_flat_first();
+      "caption":           run_caption();
+      "noise":             run_noise();
+      "modes":             run_modes();
+      "framing":           run_framing();
+      "core_reset":        run_core_reset();
+      "apb_reset":         run_apb_reset();
+      "commits":           run_commits();
+      "budget":            run_budget();
+      "status_saturation": run_status_saturation();
+      default:             fail({"unknown test ", test_name});
     endcase
     if (!failed) begin
       $display("run %s: %0d segments out, %0d cycles", test_name, segments_sent, cycle);
