@@ -13,7 +13,10 @@ set fast_spef     $::env(DVE_ECO_SPEF)/fast_1p32V_m40C.spef
 # from this session's choice, so hold is repaired with 10 ps in hand.
 set hold_margin   0.01
 set setup_margin  0.01
-set slew_margin   5
+# The closing check reads the stage's own extraction, which put an SRAM data
+# input at 0.62 ns of slew where sign-off's extraction of the same wire gave
+# 0.55 ns (limit 0.60, run 016), so slews are repaired with 15% in hand.
+set slew_margin   15
 set leftover_cell sg13g2_dlygate4sd1_1
 set port_cell     sg13g2_buf_2
 
