@@ -22,3 +22,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014-sram-clock-lead eco,eco,0.036,0.00,0.012,0,not run,1308014
 015-release base,final,0.009,0.00,0.005,0,not run,1307918
 015-release eco,eco,0.036,0.00,0.012,0,0,1308014
+016-release base,final,0.124,0.00,-0.048,0,not run,1304928
+016-release eco (first attempt),eco (stopped: slew),0.124,0.00,0.011,0,not run,
+016-release eco,eco,0.124,0.00,0.011,0,0,1305280

@@ -67,14 +67,20 @@ flat timing across a hierarchy does not apply.
 
 ## Status
 
-The design is signed off at 135 MHz. Run 015 (`runs/015-release.rst`),
-`make signoff` from a clean checkout of commit 8c7e751, gives SIGNOFF
-PASS: 30 checks pass, and `lock`, `rebuilt`, `levels` and `record` have
-nothing to judge (the clean checkout has no lock to compare with; `signoff
-lock` passes in the working repository). `signoff/pending` is empty.
-`signoff run --release` was not run on run 015's databases, for lack of
-time (a whole sign-off run takes about 110 minutes here), so the release
-bars of 1.2 are not shown; release 1.1 passed them.
+The RTL of release 1.3 is laid out in run 016 (`runs/016-release.rst`),
+`make signoff` from commit 6be02b8, which gives SIGNOFF PASS: 30 checks
+pass, and `lock`, `rebuilt`, `levels` and `record` have nothing to judge.
+Its setup slack is +0.124 ns, its hold slack +0.011 ns, insertion delay
+2.145 ns and skew 0.560 ns (clock script), utilization 53.7%, 2,907
+cycles per segment and a latency of 6,291 cycles. The scan shift
+simulation, the four-state check, the floorplan check, the clock script
+and the register file's report passed on its ECO database. The lockstep
+comparison failed: its part 11, the `status_saturation` run, stopped at
+the script's time limit after parts 0 to 10 had compared 305,750 cycles
+without a mismatch. `make signoff` therefore ended with exit status 2 and
+wrote no views, so release 1.3 is not handed off, and the targets table
+below still gives run 015 (release 1.2, the RTL before the mend).
+`signoff/pending` is empty. `signoff run --release` was not run.
 
 The register-by-register RTL comparison (`rtl`) passes: every register of
 the RTL pairs with one of the netlist, and all next states but three
@@ -90,40 +96,43 @@ signoff`: the scan shift simulation through all 16 chains, the four-state
 check, the floorplan check, the clock script, the register file's report,
 the lockstep comparison and the views check.
 
-RTL freeze is declared: `rtl/` was frozen at commit c5a8f7d. One change
-was made after it, for release 1.1, and its reason is a report: run 010's
-`rtl` check listed four registers as only in the RTL, because their input
-is 1 for every position and mode and no netlist has ever held them. The
-DCT decode bits that take one value for every position and mode are
-constants since then. The 135 MHz grade needed no RTL change: the packer
-and weighting paths that failed when release 1.1 was timed at 7.407 ns
-(run 012) were closed by the flow's own repair once it had misses to work
-on (run 013), and a tried restructuring of them (1,342 more cells) was not
-taken.
+RTL freeze is declared: `rtl/` was frozen at commit c5a8f7d. Two changes
+were made after it. For release 1.1, the DCT decode bits that take one
+value for every position and mode became constants, because run 010's
+`rtl` check listed four registers that no netlist had ever held. For
+release 1.3, the 2-4-8 scan and the two status accumulators were mended
+(section Release 1.3). The 135 MHz grade itself needed no RTL change: the
+packer and weighting paths that failed when release 1.1 was timed at
+7.407 ns (run 012) were closed by the flow's own repair once it had misses
+to work on (run 013).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is run 015's database, built by `make signoff` from commit
-8c7e751 (`runs/015-release.rst`), the same block at the 135 MHz grade in
-the same outline. Against release 1.1 it changes the flow and the views,
-not the RTL:
+Release 1.3 is to be run 016's database (`runs/016-release.rst`), built by
+`make signoff` from commit 6be02b8, at the 135 MHz grade in the same
+outline, once the lockstep comparison and the views pass on it (section
+Status). It mends two faults of release 1.2 in the RTL and lays the block
+out again by a new run of the flow. No ECO patch or metal change was made,
+so none stays in the tree.
 
-- Each SRAM is clocked ahead of its read registers, within the skew limit,
-  and read registers short of that lead get a clock buffer of their own.
-  Release 1.1 timed at 7.407 ns (run 012) failed on 88 read paths of the
-  coefficient buffers by up to 0.301 ns, with no logic on them and the
-  macro clocked 0.25 ns after its read registers. The clock estimate of the tree step uses Metal4's
-  wire values, which came within 0.015 ns of the extraction on average
-  where the platform's came 0.141 ns late (run 013).
-- The SRAM inputs take the lead as hold slack, so the flow repairs hold
-  with 0.05 ns in hand, not 0.15 ns: run 015 holds 281 delay cells where
-  run 011 held 1,719, and its routed area is 20,441 um2 smaller.
-- The ECO stage repairs setup as well as hold on sign-off's extraction.
-- Every clock-to-output table of the timing models is set from flat timing
-  at each of its load indices, and the views check compares them there.
-  The resolved SDC headers ignore changed run records when they name the
-  commit.
+- Blocks coded in the 2-4-8 mode left in the 8-8 zigzag over the
+  interleaved rows, which differs from the 2-4-8 scan of IEC 61834-2 in 56
+  of 64 places, so a DV player decoded them to the wrong picture and 14
+  coefficients took the step of another area. The transform's write side,
+  the model and specification 4.7 now carry the standard's scan.
+- The coded and overflowed status accumulators wrapped from 15 to 0, so a
+  sixteenth event that waited during an APB reset or a stopped `pclk` lost
+  fifteen. Both now saturate at 15, as specification 11.4 says.
+- The ECO stage repairs slew with 15% in hand, since its closing check
+  reads its own extraction, which put one SRAM data input 0.07 ns above
+  sign-off's extraction.
 
+The main testbench checks both: the `modes` run ends with a segment of
+2-4-8 blocks whose payload words are typed in from the standard, and the
+`status_saturation` run codes 17 segments while `presetn` is held low, then
+16 more while `pclk` is stopped. Both failed on the RTL of release 1.2.
+
+Release 1.2 was run 015's database, from commit 8c7e751, at 135 MHz.
 Release 1.1 was run 011's database, from commit dced443, at 115 MHz.
 Release 1.0 was run 010's database, from commit 44e5798, at 115 MHz.
 
@@ -202,6 +211,8 @@ check on the placed database.
 
 ## Open items
 
+- Run 016: part 11 of the lockstep comparison ends at the script's time
+  limit, and the views and their check were not run (section Status).
 `signoff/pending` is empty: no check of run 015 is open. The surviving
 mutants of the default draw, and why no port shows them, are listed in
 `tb/mutants.rst`. Further open points:
