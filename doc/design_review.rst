@@ -138,7 +138,7 @@ report that covers the row.
        at most 8 below it, and small gated banks.
      - Trial clock tree on the first placed database and the clock script
        on the routed database, insertion delay and skew at the slow corner.
-     - passes on the routed database of run 015 after the ECO: 2.118 ns and 0.540 ns with sign-off's slow extraction, the SRAMs clocked ahead of their read registers (run 011 at 115 MHz: 2.088 ns and 0.253 ns)
+     - passes on the routed database of run 016 after the ECO: 2.145 ns and 0.560 ns with sign-off's slow extraction, the SRAMs clocked ahead of their read registers (run 011 at 115 MHz: 2.088 ns and 0.253 ns)
    * - C1
      - Bit counts leave out the end-of-block codes. A macroblock that codes
        no pair under a QNO keeps the count of the previous segment, so a

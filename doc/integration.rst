@@ -876,9 +876,9 @@ signal pin. Every pin is 1.0 um deep from the die edge and 0.2 um wide.
 Positions are pin centres in um from the lower left corner of the die, and
 bit 0 of a bus has the lowest position.
 
-The pin map of run 011, read from the routed database, is given below.
+The pin map of run 016, read from its ECO database, is given below.
 
-.. list-table:: Signal pins of run 011
+.. list-table:: Signal pins of run 016
    :header-rows: 1
 
    * - Ports
@@ -964,10 +964,10 @@ The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. Its supply
 pins are vertical TopMetal1 stripes, 2.20 um wide, over the full height of
 the die. VDD and VSS alternate every 37.8 um.
 
-The supply pins of run 011, read from the routed database, are given
+The supply pins of run 016, read from its ECO database, are given
 below.
 
-.. list-table:: Supply pins of run 011
+.. list-table:: Supply pins of run 016
    :header-rows: 1
 
    * - Net
@@ -998,10 +998,10 @@ arrival is the midpoint of the early and late arrival. The insertion delay
 is the latest arrival, the skew the spread, and the mean arrival the
 reference of the port budgets (section 6).
 
-The clock figures of run 015 after the ECO, on sign-off's extractions, are
+The clock figures of run 016 after the ECO, on sign-off's extractions, are
 given below.
 
-.. list-table:: Clock arrivals of run 015 (ns)
+.. list-table:: Clock arrivals of run 016 (ns)
    :header-rows: 1
 
    * - Clock
@@ -1013,37 +1013,37 @@ given below.
      - Limit
    * - ``clk``
      - slow
-     - 1.578
-     - 1.993
-     - 2.118
-     - 0.540
+     - 1.585
+     - 1.989
+     - 2.145
+     - 0.560
      - 2.7 and 0.6
    * - ``clk``
      - fast
-     - 0.707
-     - 0.890
-     - 0.944
-     - 0.237
+     - 0.704
+     - 0.882
+     - 0.943
+     - 0.238
      -
    * - ``pclk``
      - slow
-     - 1.008
-     - 1.050
-     - 1.065
-     - 0.057
+     - 1.014
+     - 1.047
+     - 1.072
+     - 0.058
      -
    * - ``pclk``
      - fast
-     - 0.430
-     - 0.447
-     - 0.459
-     - 0.029
+     - 0.431
+     - 0.446
+     - 0.457
+     - 0.025
      -
 
 Each SRAM is clocked ahead of its read registers (Turnstone-DVE
 specification, section 15.6), so the earliest ``clk`` sink is an SRAM
-clock pin (``u_in_buf1``) and the latest a read register of
-``u_coef_buf0`` behind its own clock buffer.
+clock pin (``u_coef_buf1``). The latest is a register of
+``u_transform.u_motion`` in run 016.
 
 4.2 Balancing the Chip's Tree
 -----------------------------
@@ -1052,8 +1052,8 @@ clock pin (``u_in_buf1``) and the latest a read register of
 tape formatter. The port budgets of section 6 count from the mean arrival
 of ``clk`` at the block's registers, not from its pin. The chip's tree must
 therefore reach the ``clk`` pin of ``dve`` earlier than the clock pins of
-those two neighbours, by the mean arrival of 1.993 ns at the slow corner
-and 0.890 ns at the fast corner (run 015). In the chip's clock tree this
+those two neighbours, by the mean arrival of 1.989 ns at the slow corner
+and 0.882 ns at the fast corner (run 016). In the chip's clock tree this
 is a pin insertion delay on ``clk`` of ``dve``.
 
 A chip tree can match the block at one corner exactly. The remaining
@@ -1061,12 +1061,12 @@ mismatch at the other corner comes out of the port budgets. A neighbour
 clocked earlier than the block's mean arrival uses up the hold margin of
 the block's inputs, and a neighbour clocked later uses up its own hold
 margin on the block's outputs, because the minimum outside delay is zero
-for every group. Within the block the ``clk`` sinks of run 015 spread from
-0.415 ns before (the SRAM clock pin) to 0.125 ns after the mean at the
+for every group. Within the block the ``clk`` sinks of run 016 spread from
+0.404 ns before (the SRAM clock pin) to 0.156 ns after the mean at the
 slow corner, and that spread is already in the block's own timing.
 
 The APB master sees ``pclk`` the same way, with a mean arrival of
-1.050 ns at the slow corner and 0.447 ns at the fast corner (run 015).
+1.047 ns at the slow corner and 0.446 ns at the fast corner (run 016).
 
 5 Resets
 ========
@@ -1165,14 +1165,14 @@ values in ns, and the 8.695 ns period leaves 1.288 ns more inside on
 ========================
 
 The static drop is limited to 3% of each rail, 36 mV at 1.2 V, from the
-chip's supply to every cell. This level's share was measured in run 015
-with every TopMetal1 stripe fed along its full length, at 50.67 mW in the
-workload at the typical corner (42.2 mA per rail). The power limit of the
+chip's supply to every cell. This level's share was measured in run 016
+with every TopMetal1 stripe fed along its full length, at 50.48 mW in the
+workload at the typical corner (42.1 mA per rail). The power limit of the
 135 MHz grade is 52.4 mW.
 
 The measured drop and what it leaves to the chip are given below.
 
-.. list-table:: Static drop of run 015 after the ECO
+.. list-table:: Static drop of run 016 after the ECO
    :header-rows: 1
 
    * - Rail
@@ -1181,11 +1181,11 @@ The measured drop and what it leaves to the chip are given below.
      - Left to the chip
    * - ``VDD``
      - 36 mV (3%)
-     - 1.03 mV (0.086%)
-     - 35.0 mV
+     - 0.90 mV (0.075%)
+     - 35.1 mV
    * - ``VSS``
      - 36 mV (3%)
-     - 0.91 mV (0.076%)
+     - 0.92 mV (0.077%)
      - 35.1 mV
 
 The chip's drop down to the stripes adds to the block's. A stripe fed only
@@ -1197,15 +1197,15 @@ straps across the block.
 8 Scan
 ======
 
-All 5,969 flip-flops of run 015 are on 16 chains. Chain i runs from
+All 5,969 flip-flops of run 016 are on 16 chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
 clock. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``, because
 no chain mixes the two domains. No chain ends on the first stage of a
 synchronizer, and no chain holds more than 800 flip-flops.
 
-The chains of run 015 are listed below.
+The chains of run 016 are listed below.
 
-.. list-table:: Scan chains of run 015
+.. list-table:: Scan chains of run 016
    :header-rows: 1
 
    * - Chains
@@ -1242,25 +1242,24 @@ The modes are set by two static pins, as the table below shows.
 In ``shift`` the reset synchronizers are bypassed, so ``rst_n`` and
 ``presetn`` must be held high. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open while the chains shift. A full load or
-unload takes 383 cycles of ``clk`` and 224 of ``pclk`` (run 015).
+unload takes 383 cycles of ``clk`` and 224 of ``pclk`` (run 016).
 ``scan_out[i]`` shows the last flip-flop of chain i, and its reset value
 when it has one.
 The two clocks may be skewed by the tester, because the chains never cross
 domains. Only ``shift`` is constrained and simulated at this level. The
-scan shift simulation flushed all 16 chains of run 015. A capture mode
+scan shift simulation flushed all 16 chains of run 016. A capture mode
 (``test_mode`` high and ``scan_en`` low) has no constraints here.
 
 9 Fill and Density
 ==================
 
 The block holds only the filler cells ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (265,285 cells over 937,825 um2 in run 015). Decap cells
+``sg13g2_fill_2`` (265,850 cells over 940,560 um2 in run 016). Decap cells
 are left out, because they break the kit's rule M1.b beside some cells. The
 block has no metal or active fill, and sign-off's DRC did not check
 density, so the block's density is not known to meet the kit's rules. The
 chip's fill and its density check must cover the block's area. The
-TopMetal1 stripes cover 5.9% of the block (run 011; the grid is the same
-in run 015), against a minimum
+TopMetal1 stripes cover 5.9% of the block in run 016, against a minimum
 density of 25% for TopMetal1 in the kit's technology LEF, and TopMetal2 is
 empty.
 
@@ -1270,9 +1269,9 @@ empty.
 The bit-count file holds 960 storage flip-flops, written by the 16 trial
 lanes and read through the selector's five ports. Its routed slack on
 sign-off's slow extraction in ``func`` mode at 7.407 ns is given below by
-port group (run 015 after the ECO).
+port group (run 016 after the ECO).
 
-.. list-table:: Bit-count file slack of run 015, slow corner (ns)
+.. list-table:: Bit-count file slack of run 016, slow corner (ns)
    :header-rows: 1
 
    * - Group
@@ -1281,93 +1280,93 @@ port group (run 015 after the ECO).
      - Worst hold
    * - lane 0
      - 65
-     - 1.473
-     - 0.893
+     - 0.851
+     - 0.770
    * - lane 1
      - 65
-     - 1.172
-     - 0.820
+     - 0.614
+     - 0.769
    * - lane 2
      - 65
-     - 1.279
-     - 0.854
+     - 1.087
+     - 0.851
    * - lane 3
      - 65
-     - 1.377
-     - 0.640
+     - 1.191
+     - 0.736
    * - lane 4
      - 65
-     - 0.835
-     - 0.746
+     - 1.703
+     - 0.720
    * - lane 5
      - 65
-     - 1.248
-     - 0.727
+     - 1.083
+     - 0.721
    * - lane 6
      - 65
-     - 0.419
-     - 0.889
+     - 1.531
+     - 0.727
    * - lane 7
      - 65
-     - 0.910
-     - 0.713
+     - 0.949
+     - 0.810
    * - lane 8
      - 65
-     - 0.818
-     - 1.017
+     - 0.948
+     - 1.001
    * - lane 9
      - 65
-     - 1.792
-     - 0.847
+     - 0.726
+     - 0.748
    * - lane 10
      - 65
-     - 0.899
-     - 0.912
+     - 1.067
+     - 0.911
    * - lane 11
      - 65
-     - 1.286
-     - 0.859
+     - 1.626
+     - 0.779
    * - lane 12
      - 65
-     - 0.945
-     - 1.036
+     - 1.122
+     - 0.765
    * - lane 13
      - 65
-     - 1.830
-     - 0.737
+     - 1.375
+     - 0.720
    * - lane 14
      - 65
-     - 0.224
-     - 0.820
+     - 1.900
+     - 0.937
    * - lane 15
      - 65
-     - 0.195
-     - 0.880
+     - 1.594
+     - 0.792
    * - read port 0
      - 12
-     - 4.450
-     - 0.816
+     - 4.185
+     - 0.776
    * - read port 1
      - 12
-     - 4.267
-     - 0.700
+     - 4.085
+     - 0.742
    * - read port 2
      - 12
-     - 4.338
-     - 0.666
+     - 3.961
+     - 0.760
    * - read port 3
      - 12
-     - 4.240
-     - 0.872
+     - 3.624
+     - 0.956
    * - read port 4
      - 12
-     - 4.431
-     - 0.912
+     - 3.508
+     - 0.874
 
-The 960 storage flip-flops see ``clk`` from 1.851 to 2.117 ns after the
-pin, a skew of 0.266 ns (run 015). The latest of them is 1 ps before the
-latest ``clk`` sink of the block, a read register of ``u_coef_buf0`` at
-2.118 ns. The lane writes keep at least 0.195 ns of setup (lane 15) at the
+The 960 storage flip-flops see ``clk`` from 1.936 to 2.136 ns after the
+pin, a skew of 0.200 ns (run 016). The latest of them is 9 ps before the
+latest ``clk`` sink of the block, a register of ``u_transform.u_motion`` at
+2.145 ns. The lane writes keep at least 0.614 ns of setup (lane 1) at the
 shorter period.
 
 11 Throughput and Latency
@@ -1384,32 +1383,33 @@ netlist. The netlist runs four times, once with every register starting at
 1 and three times from random starting states.
 
 The figures are given below in cycles of ``clk``, for the RTL and the
-final netlist of run 015.
+final netlist of run 016.
 
 .. list-table:: Segment rate and latency (cycles)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - RTL, run 015
-     - Final netlist, run 015
+     - RTL, run 016
+     - Final netlist, run 016
    * - Segment spacing
      - 7,100
-     - 2,906
-     - 2,906
+     - 2,907
+     - 2,907
    * - Latency
      - 9,000
-     - 6,292
-     - 6,292
+     - 6,291
+     - 6,291
    * - Trial passes
      -
      - 1
      - 1
 
-All four runs of the final netlist in run 015 gave the figures of the RTL,
-as did the four runs of the synthesized netlist, and run 011 gave the same
-at 115 MHz. At 135 MHz a segment spacing of 2,906 cycles is 21.5 us and a
-latency of 6,292 cycles 46.6 us (25.3 us and 54.7 us at 115 MHz).
+All four runs of the final netlist in run 016 gave the figures of the RTL,
+as did the four runs of the synthesized netlist. Runs 011 and 015, on the
+RTL before the 2-4-8 scan of IEC 61834-2, gave 2,906 and 6,292 cycles. At
+135 MHz a segment spacing of 2,907 cycles is 21.5 us and a latency of
+6,291 cycles 46.6 us (25.3 us and 54.7 us at 115 MHz).
 
 12 Open Items
 =============
@@ -1420,13 +1420,13 @@ of runs 011 and 015 show:
 * The model check tables of section 2 come from run 011's database at
   115 MHz. On run 015's database the views check passed, but its tables
   are not reproduced here.
-* The skew of ``clk`` at the slow corner is 0.540 ns of the 0.6 ns limit
-  (run 015), because each SRAM is clocked ahead of its read registers. The
+* The skew of ``clk`` at the slow corner is 0.560 ns of the 0.6 ns limit
+  (run 016), because each SRAM is clocked ahead of its read registers. The
   flow sets the lead on placement parasitics, on which the skew was
-  0.449 ns, so the clock script on sign-off's extraction is the judge.
-* The worst setup slack at 7.407 ns is +0.036 ns, on a read path of
-  ``u_coef_buf0`` (run 015). On the flow's estimate the SRAMs are clocked
-  0.22 to 0.35 ns ahead of their earliest read registers, short of the
+  0.429 ns, so the clock script on sign-off's extraction is the judge.
+* The worst setup slack at 7.407 ns is +0.124 ns, on a read path of
+  ``u_coef_buf0`` (run 016). On the flow's estimate the SRAMs are clocked
+  0.20 to 0.28 ns ahead of their earliest read registers, short of the
   0.6 ns that the flow aims for.
 * No block has been built at the 115 MHz grade with the present flow (SRAM
   clock lead, hold margin of 0.05 ns, setup repair in the ECO stage).

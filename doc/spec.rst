@@ -671,29 +671,29 @@ rows instead (section 15.3).
 
 The table below derives the outline from the netlist for which it was set
 (run record 003, First Placement and Core Size) and gives the same figures
-for run 011, the release run of commit dced443 at 115 MHz. ABC's area
+for run 016, the release run of commit 6be02b8 at 135 MHz. ABC's area
 script does not use the clock period, so both grades synthesize to the
-same netlist. The 135 MHz build of run 015 has the figures of run 011 up
-to placement, and the floorplan of sections 15.2 to 15.5.
+same netlist. Run 016 is laid out on the floorplan of sections 15.2 to
+15.5.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Figure
      - Sizing netlist
-     - Run 011
+     - Run 016
    * - Standard cells before scan
      -
-     - 546,375 um2
+     - 546,143 um2
    * - Standard cells after scan
      - 641,673 um2
-     - 633,016 um2 (35,772 cells, 5,969 scan flops)
+     - 632,785 um2 (35,707 cells, 5,969 scan flops)
    * - SRAMs at their outlines
      - 558,622 um2
      - 558,622 um2
    * - Cells and SRAMs
      - 1,200,295 um2
-     - 1,191,638 um2
+     - 1,191,406 um2
    * - Core area at 53%
      - 1,200,295 / 0.53 = 2,264,708 um2
      -
@@ -705,7 +705,7 @@ to placement, and the floorplan of sections 15.2 to 15.5.
      - same
    * - Utilization
      - 52.95%
-     - 52.57%
+     - 52.56%
    * - Die
      - 1,913.28 x 1,198.26 um (2,292,607 um2)
      - same
@@ -717,9 +717,9 @@ stays below 53% and the aspect ratio becomes 1.599. The die adds ten sites
 north, so the core corner lies on the site and row grid counted from the
 die origin. That gives 1,903.68 + 2 x 4.80 = 1,913.28 um by 1,190.70 + 2 x
 3.78 = 1,198.26 um. The floorplan check reads 53.7% after global
-placement in run 011 and 53.8% in run 015, which adds the port buffers
-and the placer's timing repair, the more at the shorter period. After the clock tree, hold repair, routing and the ECO, run
-014 holds 1,308,014 um2 of cells and SRAMs, 57.7% of the core, against
+placement in run 016, which adds the port buffers and the placer's timing
+repair. After the clock tree, hold repair, routing and the ECO, run 016
+holds 1,305,280 um2 of cells and SRAMs, 57.6% of the core, against
 1,328,455 um2 (58.6%) in run 011, because its hold repair placed far fewer
 delay cells (section 15.8).
 
@@ -734,7 +734,7 @@ macro therefore faces the logic band between the two rows. The input
 buffers are flush with the west edge of the core, the segment buffers with
 the east edge, and every macro is fixed.
 
-The SRAM placement of run 011 is given below.
+The SRAM placement of run 016 is given below.
 
 .. list-table:: SRAM placement
    :header-rows: 1
@@ -818,14 +818,14 @@ different nets 1.8 um apart, so a row may end no nearer than 0.225 + 1.8 +
 NW.b1. At the sides the 2 um halo is kept, and a cell's NWell then ends at
 least 2.16 um from the macro.
 
-Rows lie on a 3.78 um grid, so the nearest rows of run 011 end 5.22 um from
+Rows lie on a 3.78 um grid, so the nearest rows of run 016 end 5.22 um from
 the input and coefficient buffers and 5.96 um from the segment buffers, on
 the pin edge of each. At the sides the nearest rows end 2.24 um from the
 east side of the coefficient buffers and 2.40 um from every other side. The
-cuts turn 315 rows into 419 and leave 929,904 of 1,249,290 sites (run 011).
+cuts turn 315 rows into 419 and leave 929,904 of 1,249,290 sites (run 016).
 The 319,386 sites removed (579,494 um2) exceed the SRAM outlines by 20,872
 um2. The standard cells fill 37.5% of the remaining 1,687,218 um2 of rows
-at the floorplan and 44.4% after the ECO in run 015 (45.6% in run 011).
+at the floorplan and 44.3% after the ECO in run 016 (45.6% in run 011).
 The floorplan check fails
 on any row within 2.415 um of the top or bottom edge of a macro.
 
@@ -838,7 +838,7 @@ only the supply stripes (section 15.5). Every pin is 1.0 um deep from the
 die edge and 0.2 um wide.
 
 The pin windows are given below, with the pin spans read from the routed
-database of run 011.
+database of run 016.
 
 .. list-table:: Pin windows
    :header-rows: 1
@@ -910,21 +910,21 @@ The grid is built from the three layers in the table below.
 
 Some ``VDD!`` pins end within 38.8 um of the lower edge of an SRAM. The
 first Metal5 pitch falls inside that band, and the last inside the same band
-at the upper edge, so every pin is crossed in either orientation. In run 011
+at the upper edge, so every pin is crossed in either orientation. In run 016
 the 26 ``VSS`` stripes of TopMetal1 stand at x = 18.4 to 1,908.4 um and the
 25 ``VDD`` stripes at x = 56.2 to 1,870.6 um (centres), over the full height
 of the die. They are the block's supply pins. TopMetal2 is left to the chip.
 
 The power in the workload at the typical corner is limited to 52.4 mW at
 the 135 MHz grade. That is the energy per segment of release 1.1 (42.5 mW
-at 115 MHz, run 011) at 135 MHz, plus 5%. Run 015 draws 50.67 mW (8.67 mW
-of it in the SRAMs and 21.37 mW in the clock network), with ``clk`` at
+at 115 MHz, run 011) at 135 MHz, plus 5%. Run 016 draws 50.48 mW (8.66 mW
+of it in the SRAMs and 21.26 mW in the clock network), with ``clk`` at
 7.408 ns in the workload simulation.
 
 The grid is judged by its static drop, at most 3% of each rail, which is
-36 mV at 1.2 V. The 50.67 mW of run 015 draw 42.2 mA per rail. A ``VDD``
-stripe serves 75.6 um of the core width and carries 42.2 x 75.6 /
-1,903.68 = 1.68 mA. The kit gives TopMetal1 a sheet resistance of 0.021 ohm
+36 mV at 1.2 V. The 50.48 mW of run 016 draw 42.1 mA per rail. A ``VDD``
+stripe serves 75.6 um of the core width and carries 42.1 x 75.6 /
+1,903.68 = 1.67 mA. The kit gives TopMetal1 a sheet resistance of 0.021 ohm
 per square (the kit's technology LEF), so a stripe of 2.20 um over the die
 height of 1,198.26 um has 0.021 x 1,198.26 / 2.20 = 11.4 ohm. Under a load
 spread evenly along its length, a stripe fed at both ends drops I R / 8 =
@@ -946,16 +946,16 @@ The estimate and the measurement are compared with the limit below.
    * - Stripe fed at one end, estimate
      - 9.6 mV
      - 0.80%
-   * - Every stripe fed along its length, run 015 after the ECO, ``VDD`` and
+   * - Every stripe fed along its length, run 016 after the ECO, ``VDD`` and
        ``VSS``
-     - 1.03 mV and 0.91 mV
-     - 0.086% and 0.076%
+     - 0.90 mV and 0.92 mV
+     - 0.075% and 0.077%
    * - Limit
      - 36 mV
      - 3%
 
 Fed at both ends, the stripe drop grows with the ratio of pitch to width
-and would reach the limit at a ratio of 516 (129 fed at one end). The grid
+and would reach the limit at a ratio of 518 (129 fed at one end). The grid
 uses 75.6 / 2.20 = 34.4, so it leaves most of the 3% to the chip whichever
 way the chip feeds it. The measured figure feeds every stripe along its
 full length, so the stripe resistance drops out and what remains lies in
@@ -982,7 +982,7 @@ down and set the clock of the SRAMs:
 * Before the tree is built, every clock gate (``sg13g2_slgcp_1``) that
   clocks more than 32 pins is copied, and its pins are shared out by
   location. Every gate then moves to the middle of its own pins. In run
-  011, 34 gates were copied, giving 219 gates in all.
+  016, 34 gates were copied, giving 219 gates in all.
 * The SRAM clock pins are taken off the net before the tree is built,
   because the tree builder would balance them as macros and clock them far
   earlier. Afterwards each gets a copy of the leaf buffer that clocks the
@@ -1031,11 +1031,11 @@ late on average (standard deviation 0.016 ns) and the SRAM clock pins 0.02
 to 0.13 ns late. ``DVE_SRAM_SKEW`` is therefore the skew limit of 0.6 ns less
 0.15 ns for the estimate's error at the macro pins.
 
-The lead of run 015, as the flow set it on the estimate after the clock
+The lead of run 016, as the flow set it on the estimate after the clock
 tree, is given below in mean arrivals at the slow corner. The latest sink
-was estimated at 2.126 ns, which puts the floor at 1.676 ns.
+was estimated at 2.160 ns, which puts the floor at 1.710 ns.
 
-.. list-table:: SRAM clock lead of run 015, estimate (ns)
+.. list-table:: SRAM clock lead of run 016, estimate (ns)
    :header-rows: 1
 
    * - SRAM
@@ -1043,51 +1043,51 @@ was estimated at 2.126 ns, which puts the floor at 1.676 ns.
      - Earliest read register
      - Lead
    * - ``u_in_buf0``
-     - 1.777
-     - 1.998
-     - 0.221
+     - 1.771
+     - 2.010
+     - 0.239
    * - ``u_in_buf1``
-     - 1.688
-     - 2.026
-     - 0.338
+     - 1.808
+     - 2.036
+     - 0.228
    * - ``u_coef_buf0``
-     - 1.738
-     - 1.979
-     - 0.241
+     - 1.763
+     - 2.012
+     - 0.249
    * - ``u_coef_buf1``
-     - 1.729
-     - 2.016
-     - 0.287
+     - 1.731
+     - 2.010
+     - 0.279
    * - ``u_seg_buf0``
-     - 1.678
-     - 2.027
-     - 0.349
+     - 1.820
+     - 2.016
+     - 0.196
    * - ``u_seg_buf1``
-     - 1.710
-     - 2.030
-     - 0.320
+     - 1.809
+     - 2.031
+     - 0.222
 
 Every macro ended within 0.11 ns of the floor, and none reached the lead
-of 0.6 ns. Six ``sg13g2_buf_4`` read-register buffers were inserted. The
-estimated skew after the tree was 0.449 ns, and sign-off's extraction
-of the routed block gives 0.540 ns.
+of 0.6 ns. The flow inserted 19 ``sg13g2_buf_4`` read-register buffers.
+The estimated skew after the tree was 0.429 ns, and sign-off's extraction
+of the routed block gives 0.560 ns.
 
 The insertion delay is the latest ``clk`` arrival at any flip-flop or SRAM
 clock pin at the slow corner, each taken as the midpoint of its early and
 late arrival from the port with its modelled driver. The skew is the spread
 of those arrivals. A ``sg13g2_buf_16`` stage costs 0.11 to 0.19 ns at the
-slow corner and a clock gate 0.22 to 0.23 ns. The latest sink of run 015
-is a read register of ``u_coef_buf0`` (``read_register[54]``) behind its
-own ``sg13g2_buf_4``, at 2.118 ns at the midpoint and 2.224 ns late with
-the 5% derate. The limit of 2.7 ns leaves 0.58 ns, about four buffer
-stages. The earliest sink is the clock pin of ``u_in_buf1`` at 1.578 ns,
-clocked early by the SRAM lead, so the skew is 0.540 ns against the limit
-of 0.6 ns (8.1% of the 7.407 ns period).
+slow corner and a clock gate 0.22 to 0.23 ns. The latest sink of run 016
+is a flip-flop of the motion detector (``u_transform.u_motion.field[13]``),
+at 2.145 ns at the midpoint and 2.252 ns late with the 5% derate. The
+limit of 2.7 ns leaves 0.555 ns, about four buffer stages. The earliest
+sink is the clock pin of ``u_coef_buf1`` at 1.585 ns, clocked early by the
+SRAM lead, so the skew is 0.560 ns against the limit of 0.6 ns (7.6% of
+the 7.407 ns period).
 
-The clock figures of run 015 after the ECO are given below, on sign-off's
+The clock figures of run 016 after the ECO are given below, on sign-off's
 slow and fast extractions. The limits apply to ``clk`` at the slow corner.
 
-.. list-table:: Clock tree of run 015 (ns)
+.. list-table:: Clock tree of run 016 (ns)
    :header-rows: 1
 
    * - Figure
@@ -1104,28 +1104,28 @@ slow and fast extractions. The limits apply to ``clk`` at the slow corner.
      - 224
    * - Insertion delay
      - 2.7
-     - 2.118
-     - 0.944
-     - 1.065
-     - 0.459
+     - 2.145
+     - 0.943
+     - 1.072
+     - 0.457
    * - Earliest arrival
      -
-     - 1.578
-     - 0.707
-     - 1.008
-     - 0.430
+     - 1.585
+     - 0.704
+     - 1.014
+     - 0.431
    * - Mean arrival
      -
-     - 1.993
-     - 0.890
-     - 1.050
-     - 0.447
+     - 1.989
+     - 0.882
+     - 1.047
+     - 0.446
    * - Skew
      - 0.6
-     - 0.540
-     - 0.237
-     - 0.057
-     - 0.029
+     - 0.560
+     - 0.238
+     - 0.058
+     - 0.025
 
 15.7 Routing Layers
 -------------------
@@ -1147,8 +1147,8 @@ The use of each metal layer is given below.
    * - TopMetal2
      - not used, left to the chip
 
-Global routing of run 015 used 43.9% of Metal2, 44.3% of Metal3, 12.8% of
-Metal4 and 7.9% of Metal5, with no overflow.
+Global routing of run 016 used 44.7% of Metal2, 44.2% of Metal3, 13.0% of
+Metal4 and 7.7% of Metal5, with no overflow.
 
 15.8 Hold at the SRAM Inputs
 ----------------------------
@@ -1171,16 +1171,17 @@ slack. That margin covers the up to 8 ps by which the ECO stage's
 reference register for the port budgets can differ from sign-off's.
 
 The repair inserts ``sg13g2_dlygate4sd3_1`` cells on the path from the
-driving register. Run 015 holds 281 delay cells, against 1,719 in run 011
+driving register. Run 016 holds 281 delay cells, against 1,719 in run 011
 and 198 in run 013, the first flow at 135 MHz. Before the ECO stage its
-worst hold slack on sign-off's extraction was +0.005 ns, and the ECO stage
-repaired three hold endpoints.
+worst hold slack on sign-off's extraction was -0.048 ns, at ``A_DIN[15]``
+of ``u_in_buf1`` at the fast corner, and the ECO stage repaired 17 hold
+endpoints with 14 delay cells.
 
-The worst hold endpoint of run 015 at the fast corner, in both modes, is
-``A_DIN[22]`` of ``u_in_buf0``, driven by ``u_in.write_data[22]``, at
-+0.012 ns. At the slow corner it is ``A_BM[19]`` of ``u_coef_buf0``,
-driven by ``u_transform.u_write.groups[1]``, at +0.020 ns, and ``shift``
-mode has the same worst slack.
+The worst hold endpoint of run 016 at the fast corner, in both modes, is
+``A_DIN[7]`` of ``u_in_buf1``, driven by ``u_in.write_data[7]``, at
++0.011 ns. At the slow corner it is ``A_DIN[26]`` of ``u_in_buf1``,
+driven by ``u_in.write_data[26]``, at +0.094 ns, and ``shift`` mode has
+the same worst slack.
 Section 15.9 gives the worst slack of every check.
 
 15.9 Setup Repair and Timing
@@ -1190,9 +1191,9 @@ The flow times the block with ``scan_en`` and ``test_mode`` free, so that
 the shift paths get hold repair, and repairs setup with no margin after the
 clock tree and after global routing. In this scan-free view ``scan_en``
 reaches the test inputs of the clock gates at the functional period, a path
-that neither sign-off mode has. In run 013 the view met at 7.407 ns after
-routing, and its worst path was an SRAM read path, so that path from
-``scan_en`` meets the functional period as well.
+that neither sign-off mode has. In run 016 the view met at 7.407 ns after
+routing, and its worst path was an SRAM read path (+0.124 ns), so that
+path from ``scan_en`` meets the functional period as well.
 
 The ECO stage repairs setup on sign-off's extraction with a margin of
 0.01 ns, before it repairs hold. It holds ``scan_en`` and ``test_mode`` low
@@ -1200,15 +1201,15 @@ for this step, as ``func`` mode does. Left free, the two pins would add
 paths from ``scan_en`` into every scan enable at the core period, which no
 sign-off mode times.
 
-On sign-off's extraction of the routed block of run 015, before the ECO
-stage, ``func`` setup had +0.009 ns at the slow corner, at a bit-count
-register of the trial (``u_trial.u_bitcount.macroblocks[4].qnos[14].value[5]``).
-The ECO stage repaired one setup endpoint (``u_coef_buf0.read_register[10]``)
-and three hold endpoints, added three port buffers and rerouted 183 nets.
+On sign-off's extraction of the routed block of run 016, before the ECO
+stage, ``func`` setup had +0.124 ns at the slow corner, on the read path of
+``u_coef_buf0`` (``read_register[0]``), so the ECO stage found no setup
+endpoint to repair. It repaired 17 hold endpoints, six slews and one fanout,
+added five port buffers and rerouted 197 nets.
 The worst slack of every check after the ECO stage is given below, with
 ``clk`` at 7.407 ns in ``func`` and 40 ns in ``shift``.
 
-.. list-table:: Sign-off timing of run 015 (ns)
+.. list-table:: Sign-off timing of run 016 (ns)
    :header-rows: 1
 
    * - Check
@@ -1217,33 +1218,33 @@ The worst slack of every check after the ECO stage is given below, with
      - ``shift`` slow
      - ``shift`` fast
    * - Setup
-     - +0.036
-     - +2.186
-     - +6.551
-     - +7.077
+     - +0.124
+     - +2.159
+     - +6.378
+     - +7.019
    * - Hold
-     - +0.020
-     - +0.012
-     - +0.020
-     - +0.012
+     - +0.094
+     - +0.011
+     - +0.094
+     - +0.011
    * - Recovery
-     - +4.052
-     - +5.951
-     - +26.161
-     - +28.334
+     - +4.124
+     - +5.963
+     - +26.192
+     - +28.333
    * - Removal
-     - +0.748
-     - +0.256
-     - +0.282
-     - +0.060
+     - +0.885
+     - +0.308
+     - +0.285
+     - +0.063
 
 The worst setup path is a read path of ``u_coef_buf0``, from
-``A_DOUT[10]`` to ``read_register[10]``. The outputs keep at least
-+0.994 ns of setup (``mb_ready`` from ``u_ctrl.fill_pointer``) and
-+0.366 ns of hold in ``func`` at the slow corner. The worst removal is
-``presetn`` into ``u_apb_reset_sync.second_stage`` in ``shift`` mode at the
-fast corner. At the typical corner ``func`` has +1.622 ns of setup and
-+0.029 ns of hold.
+``A_DOUT[0]`` to ``read_register[0]``. The outputs keep at least
++0.744 ns of setup (``mb_ready`` from ``u_ctrl.fill_pointer``) and
++0.283 ns of hold (``dif_data[17]``) in ``func`` at the slow corner. The
+worst removal is ``presetn`` into ``u_apb_reset_sync.first_stage`` in
+``shift`` mode at the fast corner. At the typical corner ``func`` has
++1.611 ns of setup and +0.039 ns of hold.
 
 16 Tables
 =========

@@ -132,7 +132,7 @@ The main testbench checks both: the `modes` run ends with a segment of
 `status_saturation` run codes 17 segments while `presetn` is held low, then
 16 more while `pclk` is stopped. Both failed on the RTL of release 1.2.
 
-Release 1.2 was run 015's database, from commit 8c7e751, at 135 MHz.
+Release 1.2, the release that stands until then, is run 015's database, from commit 8c7e751, at 135 MHz.
 Release 1.1 was run 011's database, from commit dced443, at 115 MHz.
 Release 1.0 was run 010's database, from commit 44e5798, at 115 MHz.
 
