@@ -81,12 +81,22 @@ it passed up to the lockstep comparison, which failed::
      part 11 stopped with status 124, see build/lockstep/base
     LOCKSTEP FAIL
 
-Parts 0 to 10 compared 305,750 cycles without a mismatch. Part 11 is the
-new ``status_saturation`` run of the bench, which codes 34 segments and
-ran into the script's time limit for one part. So ``make signoff`` stopped
-with exit status 2, and ``make views`` and ``make views-check`` did not
-run on this database. The time limit of the lockstep script has not been
-changed, and no longer run of part 11 was made.
+Parts 0 to 10 compared 305,750 cycles without a mismatch. Part 11 takes
+the noise run of the bench (a noise segment, a store segment and seven
+noise segments while the APB side is in reset) and ran into the script's
+limit of 570 s for one part. So ``make signoff`` stopped with exit status
+2, and ``make views`` and ``make views-check`` did not run on this
+database.
+
+Correction: an earlier text of this record gave part 11 as the new
+``status_saturation`` run. The lockstep bench holds no such run, nor the
+2-4-8 scan segment that now ends the bench's ``modes`` run. On run 017's
+netlist, synthesized from the same inputs (37,662 cells), part 11 passed
+beside part 10 on otherwise idle cores in 176 to 203 s, with 39,127 cycles
+compared. Why it took
+over 570 s in run 016 was not found: the load on the cores of the
+comparison at that time was not recorded. Run 017 gives the script a
+limit of 1,800 s a part and prints each part's time.
 
 Against run 015
 ---------------

@@ -198,15 +198,26 @@ echo "Compile   $(( $(date +%s) - start )) s"
 # each from its own power-on reset. Parts 0 to 5 take the workload and budget
 # cases and parts 6 to 11 the other runs of the main testbench, resets in
 # traffic among them. In one run Icarus would need about 35 minutes for the
-# gate netlist.
+# gate netlist. On an idle core the longest part, 11 (noise segments), takes
+# about 200 s; the limit of a part is the guard against a hung simulation and
+# leaves room for a loaded machine (DVE_LOCKSTEP_LIMIT sets it, in seconds).
+# Each part's time is printed.
+part_limit=${DVE_LOCKSTEP_LIMIT:-1800}
+
 simulate() {
     local copy=$1
     shift
     local pids=()
     local index=0
     for part in "$@"; do
-        taskset -c ${cores[$index]} timeout 570 vvp -n "$work/$copy.vvp" +part=$part \
-            >"$work/$copy-part$part.log" 2>&1 &
+        (
+            begin=$(date +%s)
+            taskset -c ${cores[$index]} timeout $part_limit vvp -n "$work/$copy.vvp" \
+                +part=$part >"$work/$copy-part$part.log" 2>&1
+            status=$?
+            echo $(( $(date +%s) - begin )) >"$work/$copy-part$part.seconds"
+            exit $status
+        ) &
         pids+=($!)
         index=$((index + 1))
     done
@@ -228,11 +239,14 @@ for index in "${!selected[@]}"; do
     status=${statuses[$index]}
     log=$work/${copies[0]}-part$part.log
     grep -E "^(MISMATCH|BENCH|part )" "$log"
+    echo "part $part ran $(cat "$work/${copies[0]}-part$part.seconds" 2>/dev/null || echo '?') s" \
+        "of $part_limit s"
     cycles=$(sed -n "s/^part $part: .* \([0-9][0-9]*\) cycles compared.*/\1/p" "$log")
     compared=$((compared + ${cycles:-0}))
     grep -q "^MISMATCH" "$log" && mismatched=$((mismatched + 1))
     if [ $status -ne 0 ]; then
-        broken="$broken part $part stopped with status $status;"
+        broken="$broken part $part stopped with status $status$([ $status -eq 124 ] \
+            && echo " (time limit)");"
     elif ! grep -q "^LOCKSTEP PASS" "$log" || grep -q "^LOCKSTEP FAIL" "$log"; then
         broken="$broken part $part failed;"
     fi

@@ -75,9 +75,9 @@ Its setup slack is +0.124 ns, its hold slack +0.011 ns, insertion delay
 cycles per segment and a latency of 6,291 cycles. The scan shift
 simulation, the four-state check, the floorplan check, the clock script
 and the register file's report passed on its ECO database. The lockstep
-comparison failed: its part 11, the `status_saturation` run, stopped at
-the script's time limit after parts 0 to 10 had compared 305,750 cycles
-without a mismatch. `make signoff` therefore ended with exit status 2 and
+comparison failed: its part 11, the bench's noise run, stopped at the
+script's time limit of 570 s after parts 0 to 10 had compared 305,750
+cycles without a mismatch. `make signoff` therefore ended with exit status 2 and
 wrote no views, so release 1.3 is not handed off, and the targets table
 below still gives run 015 (release 1.2, the RTL before the mend).
 `signoff/pending` is empty. `signoff run --release` was not run.
