@@ -17,16 +17,18 @@ left to the chip. The floorplan, power grid and clock tree are derived in
 the Turnstone-DVE specification, section 15.
 
 Every measured figure in this document names the run it comes from. The
+views delivered are those of release 1.3, run 017: the ECO database that
+``make eco`` built from a clean checkout at 135 MHz, which gave SIGNOFF
+PASS under sign-off's release bars, and whose views check passed. Run 016
+built the same RTL from the same flow inputs and gave SIGNOFF PASS with
+the kit's extra DRC rules, and run 017 repeated each of its figures that
+sign-off records, with the same clock, scan and floorplan figures. The
 timing, clock, power, supply and register-file figures of the 135 MHz
-block come from run 015, release 1.2: ``make signoff`` from a clean
-checkout of commit 8c7e751, measured with sign-off's extractions of its
-ECO database. Run 011 is release 1.1 at 115 MHz, the ECO database of
-commit dced443, which gave SIGNOFF PASS. Run 015 gave SIGNOFF PASS too,
-with DRC clean under the kit's extra rules and LVS clean. Both grades
-synthesize to the same netlist and share the floorplan, so the pins of
-section 3 are those of run 011. The model check tables of section 2 are
-given on run 011's database; the views check of run 015 passed on its
-own. Section 12 lists what the checks leave open.
+block are given for run 016 or run 017. Run 011 is release 1.1 at
+115 MHz, the ECO database of commit dced443. Both grades synthesize to
+the same netlist and share the floorplan. The model check tables of section 2 are given on run 011's
+database; the views check of run 017 passed on its own. Section 12
+lists what the checks leave open.
 
 2 Views
 =======
@@ -1415,10 +1417,10 @@ RTL before the 2-4-8 scan of IEC 61834-2, gave 2,906 and 6,292 cycles. At
 =============
 
 The points below are open at the 135 MHz grade or limit what the checks
-of runs 011 and 015 show:
+of runs 011, 016 and 017 show:
 
 * The model check tables of section 2 come from run 011's database at
-  115 MHz. On run 015's database the views check passed, but its tables
+  115 MHz. On run 017's database the views check passed, but its tables
   are not reproduced here.
 * The skew of ``clk`` at the slow corner is 0.560 ns of the 0.6 ns limit
   (run 016), because each SRAM is clocked ahead of its read registers. The
@@ -1440,7 +1442,7 @@ of runs 011 and 015 show:
   ``scan_en`` and ``test_mode`` at 0, and the ``scan_out`` ports are not
   compared. The cycle-by-cycle comparison of the RTL and the synthesized
   netlist at every output port (``scripts/rtl_lockstep.sh``) runs as an
-  extra check and compared 345,019 cycles without a mismatch in run 015.
+  extra check and compared 344,877 cycles without a mismatch in run 017.
 * At power-up the classifier's ``exceeded`` and ``activity`` registers,
   which have no reset, resolve to class 3 in the RTL but stay unknown in the
   netlist. A gate-level simulation of the chip will see unknown values on

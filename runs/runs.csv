@@ -25,3 +25,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016-release base,final,0.124,0.00,-0.048,0,not run,1304928
 016-release eco (first attempt),eco (stopped: slew),0.124,0.00,0.011,0,not run,
 016-release eco,eco,0.124,0.00,0.011,0,0,1305280
+017-release base,final,0.124,0.00,-0.048,0,not run,1304928
+017-release eco,eco,0.124,0.00,0.011,0,0,1305280

@@ -11,8 +11,8 @@ standard cells.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed GDS of run 015 after the ECO stage
-(`runs/015-release.rst`), drawn by `scripts/layout_picture.py`. The input
+The picture shows the routed GDS of run 017 after the ECO stage
+(`runs/017-release.rst`), drawn by `scripts/layout_picture.py`. The input
 buffers stand at the west end, the coefficient buffers in the middle and
 the segment buffers at the east end, A buffers along the north edge and B
 buffers along the south.
@@ -39,26 +39,27 @@ constraints as written. A block signed off at 7.407 ns also meets every
 
 ## Targets and results
 
-The table below compares the targets of both grades with run 015, `make
-signoff` from a clean checkout of commit 8c7e751 at the 135 MHz grade.
-Every figure comes from that run, except the 115 MHz setup slack, which is
-run 015's routed database timed in OpenSTA with the 115 MHz constraints on
-sign-off's slow extraction.
+The table below compares the targets of both grades with run 017, release
+1.3: the databases that `make eco` built from a clean checkout at the
+135 MHz grade, judged by `signoff run --release` and the project's own
+checks (`runs/017-release.rst`). Every figure comes from that run, except
+the 115 MHz setup slack, which is run 017's routed database timed in
+OpenSTA with the 115 MHz constraints on sign-off's slow extraction.
 
-| Target | 135 MHz grade | 115 MHz grade | Measured in run 015 | Source |
+| Target | 135 MHz grade | 115 MHz grade | Measured in run 017 | Source |
 |---|---|---|---|---|
-| Segment period, sustained eight-segment run | at most 7,100 cycles | the same | 2,906 cycles on the RTL and on the final netlist | sign-off `bench` and `gatesim`, run `workload` |
-| Latency, last input beat to first output word | at most 9,000 cycles at 8 lanes, 1,920 more per further trial pass | the same | 6,292 cycles at 16 lanes (one trial pass) | sign-off `bench` and `goals` |
+| Segment period, sustained eight-segment run | at most 7,100 cycles | the same | 2,907 cycles on the RTL and on the final netlist | sign-off `bench` and `gatesim`, run `workload` |
+| Latency, last input beat to first output word | at most 9,000 cycles at 8 lanes, 1,920 more per further trial pass | the same | 6,291 cycles at 16 lanes (one trial pass) | sign-off `bench` and `goals` |
 | Die area | at most 2,292,607 um2 | the same | 2,292,607 um2 (1,913.28 x 1,198.26 um) | sign-off `goals` |
-| Synthesized cells | about 31,000 | the same | 37,788 (29,699 without buffers and ties) | sign-off `size` |
-| Utilization after scan, before the clock tree | 53 +/- 2% | the same | 53.8% (cells 659,756 um2, SRAMs 558,622 um2) | floorplan check on the placed database |
-| Setup slack, 5% OCV, 0.26 ns uncertainty | at least 0 at 7.407 ns | at least 0 at 8.695 ns | +0.036 ns at 7.407 ns (func, slow); shift +6.551 ns; +1.324 ns at 8.695 ns | sign-off `slack`; OpenSTA for 8.695 ns |
-| Hold slack, every mode and corner | at least 0 | the same | +0.012 ns (func and shift, fast); removal +0.256 ns (func, fast), +0.060 ns (shift, fast) | sign-off `slack` |
-| Clock insertion delay at slow | at most 2.7 ns | the same | 2.118 ns | clock script |
-| Clock skew at slow | at most 0.6 ns | the same | 0.540 ns, the SRAMs clocked ahead of their read registers | clock script |
-| Static IR drop per rail | at most 3% | the same | 0.09% VDD (1.03 mV), 0.08% VSS (0.91 mV), fed over every TopMetal1 pin | sign-off `ir` |
-| Power in the workload | at most 52.4 mW | none | 50.67 mW at 7.407 ns | sign-off `power` |
-| DRC, LVS | clean | the same | DRC clean with the kit's extra rules, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| Synthesized cells | about 31,000 | the same | 37,656 (29,634 without buffers and ties) | sign-off `size` |
+| Utilization after scan, before the clock tree | 53 +/- 2% | the same | 53.7% (cells 657,684 um2, SRAMs 558,622 um2) | floorplan check on the placed database |
+| Setup slack, 5% OCV, 0.26 ns uncertainty | at least 0 at 7.407 ns | at least 0 at 8.695 ns | +0.124 ns at 7.407 ns (func, slow); shift +6.378 ns; +1.412 ns at 8.695 ns | sign-off `slack`; OpenSTA for 8.695 ns |
+| Hold slack, every mode and corner | at least 0 | the same | +0.011 ns (func and shift, fast); removal +0.308 ns (func, fast), +0.063 ns (shift, fast) | sign-off `slack` |
+| Clock insertion delay at slow | at most 2.7 ns | the same | 2.145 ns | clock script |
+| Clock skew at slow | at most 0.6 ns | the same | 0.560 ns, the SRAMs clocked ahead of their read registers | clock script |
+| Static IR drop per rail | at most 3% | the same | 0.07% VDD (0.90 mV), 0.08% VSS (0.92 mV), fed over every TopMetal1 pin | sign-off `ir` |
+| Power in the workload | at most 52.4 mW | none | 50.48 mW at 7.407 ns | sign-off `power` |
+| DRC, LVS | clean | the same | DRC clean without the kit's extra rules, which a release leaves out (run 016 passed them), LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Scan | every flop on a chain | the same | 16 chains, 5,969 flops, all flushed | scan shift simulation |
 
 The power target of the 135 MHz grade is release 1.1's energy per segment
@@ -67,20 +68,19 @@ flat timing across a hierarchy does not apply.
 
 ## Status
 
-The RTL of release 1.3 is laid out in run 016 (`runs/016-release.rst`),
-`make signoff` from commit 6be02b8, which gives SIGNOFF PASS: 30 checks
-pass, and `lock`, `rebuilt`, `levels` and `record` have nothing to judge.
-Its setup slack is +0.124 ns, its hold slack +0.011 ns, insertion delay
-2.145 ns and skew 0.560 ns (clock script), utilization 53.7%, 2,907
-cycles per segment and a latency of 6,291 cycles. The scan shift
-simulation, the four-state check, the floorplan check, the clock script
-and the register file's report passed on its ECO database. The lockstep
-comparison failed: its part 11, the bench's noise run, stopped at the
-script's time limit of 570 s after parts 0 to 10 had compared 305,750
-cycles without a mismatch. `make signoff` therefore ended with exit status 2 and
-wrote no views, so release 1.3 is not handed off, and the targets table
-below still gives run 015 (release 1.2, the RTL before the mend).
-`signoff/pending` is empty. `signoff run --release` was not run.
+Release 1.3 is run 017 (`runs/017-release.rst`). It built the RTL of
+commit 3409024 from a clean checkout with the flow inputs of run 016, and
+`signoff run --release` gave SIGNOFF PASS: 32 checks pass, and `rebuilt`
+and `levels` have nothing to judge. The release bars compared every main
+figure with the record of run 016, and nothing was open. The scan shift
+simulation, the four-state check, the floorplan check, the clock script,
+the register file's report, the lockstep comparison (344,877 cycles, no
+mismatch) and the views check passed on its ECO database.
+`signoff/pending` is empty.
+
+Run 016, the first layout of this RTL, gave SIGNOFF PASS and the same
+figures, but its lockstep comparison stopped at the script's time limit
+of 570 s a part, so it wrote no views. The limit is now 1,800 s.
 
 The register-by-register RTL comparison (`rtl`) passes: every register of
 the RTL pairs with one of the netlist, and all next states but three
@@ -90,11 +90,6 @@ rtl-lockstep`) runs beside it as an extra check: the RTL and the
 synthesized netlist side by side under every run of the main bench, every
 output port compared each cycle, and the netlist held to the register-map
 checks of the bench's `commits` run.
-
-The project's own scripts passed on run 015's ECO database, run by `make
-signoff`: the scan shift simulation through all 16 chains, the four-state
-check, the floorplan check, the clock script, the register file's report,
-the lockstep comparison and the views check.
 
 RTL freeze is declared: `rtl/` was frozen at commit c5a8f7d. Two changes
 were made after it. For release 1.1, the DCT decode bits that take one
@@ -108,12 +103,10 @@ to work on (run 013).
 
 ## Release 1.3
 
-Release 1.3 is to be run 016's database (`runs/016-release.rst`), built by
-`make signoff` from commit 6be02b8, at the 135 MHz grade in the same
-outline, once the lockstep comparison and the views pass on it (section
-Status). It mends two faults of release 1.2 in the RTL and lays the block
-out again by a new run of the flow. No ECO patch or metal change was made,
-so none stays in the tree.
+Release 1.3 is run 017's database (`runs/017-release.rst`), from commit
+29a7236 at the 135 MHz grade in the same outline. It mends two faults of
+release 1.2 in the RTL and lays the block out again by a new run of the
+flow. No ECO patch or metal change was made, so none stays in the tree.
 
 - Blocks coded in the 2-4-8 mode left in the 8-8 zigzag over the
   interleaved rows, which differs from the 2-4-8 scan of IEC 61834-2 in 56
@@ -132,7 +125,7 @@ The main testbench checks both: the `modes` run ends with a segment of
 `status_saturation` run codes 17 segments while `presetn` is held low, then
 16 more while `pclk` is stopped. Both failed on the RTL of release 1.2.
 
-Release 1.2, the release that stands until then, is run 015's database, from commit 8c7e751, at 135 MHz.
+Release 1.2 was run 015's database, from commit 8c7e751, at 135 MHz.
 Release 1.1 was run 011's database, from commit dced443, at 115 MHz.
 Release 1.0 was run 010's database, from commit 44e5798, at 115 MHz.
 
@@ -143,7 +136,7 @@ model with flat timing of the routed block (`make signoff` runs both).
 Each clock-to-output table is set from flat timing at every load index, so
 at each index and midway between them the late model is never earlier and
 the early model never later than flat timing, and neither is off by more
-than 20 ps (at most 10.8 ps on run 011's database):
+than 20 ps (at most 10.64 ps on run 017's database):
 
 | View | Content |
 |---|---|
@@ -211,9 +204,7 @@ check on the placed database.
 
 ## Open items
 
-- Run 016: part 11 of the lockstep comparison ends at the script's time
-  limit, and the views and their check were not run (section Status).
-`signoff/pending` is empty: no check of run 015 is open. The surviving
+`signoff/pending` is empty: no check of run 017 is open. The surviving
 mutants of the default draw, and why no port shows them, are listed in
 `tb/mutants.rst`. Further open points:
 
@@ -222,7 +213,9 @@ mutants of the default draw, and why no port shows them, are listed in
   and scan mode rest on the scan shift simulation. The bench's protocol
   monitors (`mb_ready` during reset and configuration, `dif_valid` during
   reset, `dif_` data held while `dif_ready` is low, `apb_ready` during APB
-  reset) do not run in the lockstep comparison, the BUSY polls and the
+  reset) do not run in the lockstep comparison, nor do the bench's
+  `status_saturation` run and the 2-4-8 segment that ends its `modes`
+  run. The BUSY polls and the
   status checks inside the shared core-reset steps read only the RTL, and
   the workload figures are not checked there.
 - At power-up `dve_class` resolves the unknown `exceeded` and `activity`
@@ -233,9 +226,9 @@ mutants of the default draw, and why no port shows them, are listed in
   with `test_mode` high and `scan_en` low has no constraints, and it is
   the mode that would time `scan_en` into the scan enables and the clock
   gates' test inputs at speed. The flow's own view, with both test pins
-  free, times those paths at the core period, and its worst path after the
-  ECO of run 015 is an SRAM read path at +0.036 ns, so they meet at
-  7.407 ns there. No sign-off mode times them.
+  free, times those paths at the core period, and its final report after
+  the ECO of run 017 gives +0.13 ns of setup on its own extraction, so
+  they meet at 7.407 ns there. No sign-off mode times them.
 - Sign-off's DRC notes that it did not check density. The block holds no
   metal or active fill beyond the flow's filler cells, so its density is
   not known to meet the kit's rules. Fill is the chip's.
@@ -247,18 +240,18 @@ mutants of the default draw, and why no port shows them, are listed in
   and the `shift` models time `scan_en` and `test_mode` with their case
   values removed.
 - The flow repairs hold on estimated parasitics with 0.05 ns in hand, and
-  the ECO stage repairs what is left on sign-off's extraction (three
-  endpoints in run 015). The SRAM inputs, whose estimated nets carry about
+  the ECO stage repairs what is left on sign-off's extraction (14 hold
+  buffers in run 017). The SRAM inputs, whose estimated nets carry about
   twice their extracted load, no longer set the margin, since the macros
   are clocked ahead of the logic that drives them.
-- Setup at 7.407 ns has +0.036 ns, on the read path of `u_coef_buf0`. The
+- Setup at 7.407 ns has +0.124 ns, on the read path of `u_coef_buf0`. The
   SRAM clock lead that sets it is bounded by the skew limit, because the
   clock script counts the SRAM pins as sinks, and the placement estimate
   still puts the SRAM clock pins 0.02 to 0.13 ns later than the extraction
-  does (run 013), so the routed skew (0.540 ns) comes out above the
-  estimate (0.449 ns).
+  does (run 013), so the routed skew comes out above the estimate (run
+  015: 0.540 ns against 0.449 ns; run 017: 0.560 ns routed).
 - The 115 MHz grade was not taken through the flow or sign-off for this
-  release. Its setup figure is run 015's database timed at 8.695 ns.
+  release. Its setup figure is run 017's database timed at 8.695 ns.
 - The ECO stage reroutes every port net and the whole clock trunk, since
   the router broke those nets when it reworked their neighbourhood. Its own
   open-net check reads its nominal extraction, so sign-off's `parasitics`
