@@ -671,7 +671,8 @@ rows instead (section 15.3).
 
 The table below derives the outline from the netlist for which it was set
 (run record 003, First Placement and Core Size) and gives the same figures
-for run 016, the release run of commit 6be02b8 at 135 MHz. ABC's area
+for run 016, the first layout of release 1.3's RTL at 135 MHz, whose
+figures run 017, the release run, repeated. ABC's area
 script does not use the clock period, so both grades synthesize to the
 same netlist. Run 016 is laid out on the floorplan of sections 15.2 to
 15.5.

@@ -182,6 +182,7 @@ check on the placed database.
 | `make clock-report`, `make bitcount-report` | insertion delay and skew of both clocks at slow and fast, and the register file's slack by port group, on sign-off's extraction |
 | `make rtl-lockstep`, `make rtl-lockstep-bad` | the RTL and the synthesized netlist compared cycle by cycle with the register-map checks, and the same on two damaged netlists, which must fail |
 | `make views`, `make views-check`, `make views-check-bad` | the hand-off views, their read-back check, and the check on three damaged copies (an abstract without one pin, an early model with one arc 0.1 ns late, a late model with one arc 50 ps early at its largest load), each of which must fail |
+| `python3 scripts/model_table_rst.py RUN` | the model check tables of `doc/integration.rst`, section 2, generated from `build/views/model_table.txt` of run RUN |
 | `make signoff` | every stage to GDS and the ECO, then the whole sign-off, the project's own checks and the views |
 
 `build/` may be a link to a folder outside the checkout.
