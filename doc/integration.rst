@@ -1442,7 +1442,9 @@ of runs 011, 016 and 017 show:
   ``scan_en`` and ``test_mode`` at 0, and the ``scan_out`` ports are not
   compared. The cycle-by-cycle comparison of the RTL and the synthesized
   netlist at every output port (``scripts/rtl_lockstep.sh``) runs as an
-  extra check and compared 344,877 cycles without a mismatch in run 017.
+  extra check. On run 017's netlist it compared 344,877 cycles without a
+  mismatch, and 464,823 once it took the bench's ``status_saturation``
+  run and 2-4-8 segment as well.
 * At power-up the classifier's ``exceeded`` and ``activity`` registers,
   which have no reset, resolve to class 3 in the RTL but stay unknown in the
   netlist. A gate-level simulation of the chip will see unknown values on

@@ -96,6 +96,25 @@ tables at most 10.64 ps off flat timing between their load indices, on
 The lockstep parts ran while sign-off's checks used most of the cores.
 The longest, parts 0, 8 and 11, took 201 to 269 s.
 
+The lockstep bench then took the main bench's ``status_saturation`` run
+as a part 12 of its own and the 2-4-8 segment at the end of part 7, with
+``pclk`` stopped as in the main bench and the segment's payload words
+checked under a mask. On run 017's synthesized netlist, with all 13 parts
+on cores that the kit's extra DRC rules partly shared::
+
+    part 7: 5 segments, 237 register rounds, 35450 cycles compared, 0 with a mismatch
+    part 12: 34 segments, 3 register rounds, 113048 cycles compared, 0 with a mismatch
+    part 12 ran 618 s of 1800 s
+    Simulate  618 s, 464823 cycles compared
+    LOCKSTEP PASS
+
+The self-test on the same netlist (``scripts/rtl_lockstep.sh --break``)
+caught both damaged copies, exit status 1::
+
+    Self-test: the damaged packer mismatched in 13 of 13 parts
+    BENCH ERROR netlist register 0x00c reads 0000ffdf, expected 0000ffff (cycle 223, staging read-back)
+    Self-test: the damaged register bit failed the register map checks in part 8
+
 The same routed database timed at 8.695 ns with the 115 MHz constraints,
 by the ECO stage's own check script on sign-off's extraction, has
 +1.412 ns of setup at the slow corner (run 015: +1.324 ns).
@@ -103,6 +122,4 @@ by the ECO stage's own check script on sign-off's extraction, has
 Not run
 -------
 
-The 115 MHz grade was not taken through the flow. The lockstep bench
-still lacks the ``status_saturation`` run and the 2-4-8 scan segment of
-the main bench.
+The 115 MHz grade was not taken through the flow.

@@ -6,7 +6,7 @@
 # Usage: scripts/rtl_lockstep.sh [--break] [--part N]... [--cpus LIST] [NETLIST]
 # Exit status 0 on a pass and 1 on a fail. With --break, 1 when both damaged
 # netlists are caught and 2 when the self-test itself goes wrong. Each part
-# runs on its own core from LIST (0-11 unless given).
+# runs on its own core from LIST (0-12 unless given).
 
 set -u -o pipefail
 
@@ -24,10 +24,10 @@ fail() {
 # Options
 # ----------------------------------------------------------------------------
 
-parts=12
+parts=13
 netlist=""
 selected=()
-cpus=0-11
+cpus=0-12
 while [ $# -gt 0 ]; do
     case $1 in
         # Self-test: two damaged copies of the netlist, each of which must
@@ -194,14 +194,16 @@ echo "Compile   $(( $(date +%s) - start )) s"
 # Simulate
 # ----------------------------------------------------------------------------
 
-# The stimulus is cut into twelve parts that run side by side, one a core,
+# The stimulus is cut into thirteen parts that run side by side, one a core,
 # each from its own power-on reset. Parts 0 to 5 take the workload and budget
-# cases and parts 6 to 11 the other runs of the main testbench, resets in
-# traffic among them. In one run Icarus would need about 35 minutes for the
-# gate netlist. On an idle core the longest part, 11 (noise segments), takes
-# about 200 s; the limit of a part is the guard against a hung simulation and
-# leaves room for a loaded machine (DVE_LOCKSTEP_LIMIT sets it, in seconds).
-# Each part's time is printed.
+# cases and parts 6 to 12 the other runs of the main testbench, resets in
+# traffic among them. Part 7 ends with the 2-4-8 segment of the modes run,
+# and part 12 is the status saturation run. In one run Icarus would need
+# about 45 minutes for the gate netlist. The longest part, 12, takes 500 to
+# 720 s on one core of a busy machine, most of it in its noise segments. The
+# limit of a part is the guard against a hung simulation and leaves room for
+# a loaded machine (DVE_LOCKSTEP_LIMIT sets it, in seconds). Each part's time
+# is printed.
 part_limit=${DVE_LOCKSTEP_LIMIT:-1800}
 
 simulate() {

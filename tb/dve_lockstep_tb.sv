@@ -11,7 +11,6 @@ module dve_lockstep_tb;
   // ===========================================================================
 
   localparam int REPORT_LIMIT   = 10;
-  localparam int CYCLE_LIMIT    = 80000;
 
   // Clock edges fall on whole picoseconds: clk negedges at multiples of
   // 8.696 ns, pclk edges at 3.1 ns + k x 10 ns. The two sets never meet, so
@@ -111,21 +110,28 @@ module dve_lockstep_tb;
   // Clocks and cycle count
   // ===========================================================================
 
-  longint cycle  = 0;
-  int     part   = 0;
-  string  phase  = "start";
-  bit     failed = 1'b0;
+  longint cycle        = 0;
+  longint cycle_limit  = 80000;
+  int     part         = 0;
+  string  phase        = "start";
+  bit     failed       = 1'b0;
+  bit     pclk_stopped = 1'b0;
 
   initial forever #CLK_HALF clk = ~clk;
 
+  // pclk stops low while pclk_stopped is set
   initial begin
     #PCLK_LAG;
-    forever #PCLK_HALF pclk = ~pclk;
+    forever begin
+      #PCLK_HALF;
+      if (!pclk_stopped || pclk)
+        pclk = ~pclk;
+    end
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > CYCLE_LIMIT)
+    if (cycle > cycle_limit)
       fail($sformatf("no end after %0d cycles", cycle));
   end
 
@@ -290,9 +296,6 @@ module dve_lockstep_tb;
   // DIF output
   // ===========================================================================
 
-  logic [31:0] expect_queue [$];
-  string       expect_label [$];
-  int          output_position = 0;
   int          segments_sent   = 0;
   bit          output_held     = 1'b0;
   logic [31:0] random_state    = 32'h1234_5678;
@@ -303,11 +306,11 @@ module dve_lockstep_tb;
     if (rst_n && rtl_dif_valid === 1'b1 && dif_ready) begin
       if (output_position >= expect_queue.size())
         fail($sformatf("dif_ beat with no segment expected (data %08h)", rtl_dif_data));
-      else if (rtl_dif_data !== expect_queue[output_position])
-        fail($sformatf("%s word %0d: RTL dif_data %08h, expected %08h",
+      else if ((rtl_dif_data & expect_mask[output_position]) !== expect_queue[output_position])
+        fail($sformatf("%s word %0d: RTL dif_data %08h, expected %08h under mask %08h",
                        expect_label[output_position / SEGMENT_WORDS],
                        output_position % SEGMENT_WORDS, rtl_dif_data,
-                       expect_queue[output_position]));
+                       expect_queue[output_position], expect_mask[output_position]));
       output_position++;
       if (output_position % SEGMENT_WORDS == 0)
         segments_sent++;
@@ -325,17 +328,15 @@ module dve_lockstep_tb;
 
   task automatic send_segment(input int segment);
     send_beats(segment, 0, SEGMENT_BEATS, 1'b1);
-    for (int word = 0; word < SEGMENT_WORDS; word++)
-      expect_queue.push_back(case_output[segment*SEGMENT_WORDS + word][31:0]);
-    expect_label.push_back($sformatf("%s segment %0d", case_name, segment));
-    expected_overflows += int'(case_qno[2*segment + 1][3:0]);
+    expect_segment(segment);
+    expected_overflows += case_overflow(segment);
     segments++;
   endtask
 
-  // Register rounds fill the wait unless the APB side is held in reset.
+  // Register rounds fill the wait while the APB side runs.
   task automatic wait_output_done();
     while (output_position < expect_queue.size())
-      if (presetn)
+      if (presetn && !pclk_stopped)
         read_every_register();
       else
         @(posedge clk);
@@ -347,6 +348,7 @@ module dve_lockstep_tb;
     input_queue.delete();
     input_position = 0;
     expect_queue.delete();
+    expect_mask.delete();
     expect_label.delete();
     output_position = 0;
   endtask
@@ -679,6 +681,14 @@ module dve_lockstep_tb;
     finish_apb_reset();
   endtask
 
+  // The 2-4-8 segment is queued without send_segment and counted here.
+  task automatic run_modes();
+    send_dct_modes();
+    send_scan_248();
+    segments++;
+    expect_counts(5, 0, 0);
+  endtask
+
   task automatic run_noise();
     load_case("noise", 1);
     phase = "noise segment";
@@ -699,6 +709,13 @@ module dve_lockstep_tb;
     send_held_overflows();
   endtask
 
+  task automatic run_status_saturation();
+    cycle_limit = 140000;
+    while (rtl_mb_ready !== 1'b1)
+      @(negedge clk);
+    send_status_saturation();
+  endtask
+
   // ===========================================================================
   // Parts
   // ===========================================================================
@@ -706,9 +723,9 @@ module dve_lockstep_tb;
   // Part 0 takes busy segments, with spill across macroblocks, a noise
   // segment past the overflow store and budget case 0, behind a held output.
   // Parts 1 to 5 take three budget cases each. The counts of a budget case
-  // meet the budget at the lane of its QNO. Parts 6 to 11 take the other
+  // meet the budget at the lane of its QNO. Parts 6 to 12 take the other
   // runs of the main testbench.
-  localparam int PARTS = 12;
+  localparam int PARTS = 13;
 
   bit stimulus_done = 1'b0;
 
@@ -801,11 +818,12 @@ module dve_lockstep_tb;
 
     case (part)
       6:       run_flat_first();
-      7:       send_dct_modes();
+      7:       run_modes();
       8:       run_commits();
       9:       run_core_reset();
       10:      run_apb_reset();
       11:      run_noise();
+      12:      run_status_saturation();
       default: run_budget_part();
     endcase
 

@@ -21,16 +21,6 @@ module dve_tb;
   localparam int LATENCY_LIMIT  = 9000;
   localparam int PASS_CYCLES    = 1920;
 
-  // Seventeen events behind one open status transfer overfill a four-bit
-  // accumulator by two.
-  localparam int SATURATION_SEGMENTS = 17;
-
-  // Payload beats 1 and 2 of the scan_248 segment. The difference
-  // coefficient (4, 0) is at position 1 of the 2-4-8 scan of IEC 61834-2,
-  // so each block codes (0, 64) by the 16-bit escape and ends at once.
-  localparam logic [31:0] SCAN_248_BEAT_1 = 32'h0F00_4FE8;
-  localparam logic [31:0] SCAN_248_BEAT_2 = 32'h0600_0000;
-
   // ===========================================================================
   // Ports and design
   // ===========================================================================
@@ -189,10 +179,6 @@ module dve_tb;
     return int'(case_qno[2*segment][19 - 4*macroblock -: 4]);
   endfunction
 
-  function automatic int case_overflow(input int segment);
-    return int'(case_qno[2*segment + 1][3:0]);
-  endfunction
-
   function automatic int case_side_digit(input int segment, input int block);
     return int'(case_side[segment][119 - 4*block -: 4]);
   endfunction
@@ -285,10 +271,6 @@ module dve_tb;
   // DIF output
   // ===========================================================================
 
-  logic [31:0] expect_queue  [$];
-  logic [31:0] expect_mask   [$];
-  string       expect_label  [$];
-  int          output_position   = 0;
   int          output_qno        = 0;
   bit          output_hold       = 1'b0;
   logic [32:0] output_held       = '0;
@@ -361,14 +343,6 @@ module dve_tb;
       default: dif_ready <= random_state[7];
     endcase
   end
-
-  task automatic expect_segment(input int segment);
-    for (int word = 0; word < SEGMENT_WORDS; word++) begin
-      expect_queue.push_back(case_output[segment*SEGMENT_WORDS + word][31:0]);
-      expect_mask.push_back(32'hFFFF_FFFF);
-    end
-    expect_label.push_back($sformatf("%s segment %0d", case_name, segment));
-  endtask
 
   task automatic send_segment(input int segment);
     if (segment >= case_segments)
@@ -813,91 +787,11 @@ module dve_tb;
     expect_counts(4, 0, 0);
   endtask
 
-  // Every block alternates rows of samples 144 and 112 and takes the 2-4-8
-  // mode. The thirty blocks are equal, every macroblock is coded at QNO 15
-  // and no code stream overflows its area, so the five payloads share their
-  // first 64 bits. The other beats are framed and counted only.
-  task automatic send_scan_248();
-    phase = "2-4-8 segment";
-    for (int beat = 0; beat < SEGMENT_BEATS; beat++)
-      input_queue.push_back({beat == SEGMENT_BEATS - 1,
-                             (beat / 2) % 2 ? 32'h7070_7070 : 32'h9090_9090});
-    for (int macroblock = 0; macroblock < 5; macroblock++)
-      for (int word = 0; word < PAYLOAD_WORDS; word++) begin
-        expect_queue.push_back((word == 0) ? SCAN_248_BEAT_1 :
-                               (word == 1) ? SCAN_248_BEAT_2 : 32'h0);
-        expect_mask.push_back((word < 2) ? 32'hFFFF_FFFF : 32'h0);
-      end
-    expect_label.push_back("scan_248 segment");
-    wait_output_done();
-  endtask
-
-  // Events that find no running APB side pile up behind one open status
-  // transfer. Both sets of counts start from zero, because an APB reset
-  // clears the counters.
   task automatic run_status_saturation();
-    logic [31:0] overflowed;
-
     watchdog_limit = 140000;
     power_on();
     wait (mb_ready === 1'b1);
-
-    // Coded segments during an APB reset. The flat case has no 2-4-8 block,
-    // so this part does not depend on the scan order.
-    load_case("flat", 1);
-    phase = "segments coded during an APB reset";
-    @(negedge pclk);
-    presetn = 1'b0;
-    for (int segment = 0; segment < SATURATION_SEGMENTS; segment++)
-      send_segment(0);
-    wait_output_done();
-    @(negedge pclk);
-    presetn = 1'b1;
-    phase = "counts after the APB reset";
-    repeat (60) @(posedge pclk);
-    expect_register(REG_CODED,      32'd16);
-    expect_register(REG_DROPPED,    32'd0);
-    expect_register(REG_OVERFLOWED, 32'd0);
-    expect_register(REG_STATUS,     32'h0);
-
-    @(negedge pclk);
-    presetn = 1'b0;
-    repeat (2) @(posedge pclk);
-    @(negedge pclk);
-    presetn = 1'b1;
-
-    // A segment reports its overflow at selection and its coding only when
-    // it has left, so the first segment is counted as overflowed before pclk
-    // stops. Its coding then opens the transfer that stays pending, and the
-    // other sixteen overflows and codings fill both accumulators. OVERFLOW
-    // is cleared first, so only the saturated accumulator can set it again.
-    load_case("noise", 1);
-    if (case_overflow(0) != 1)
-      fail("noise case does not overflow");
-    phase = "first overflowed segment";
-    send_segment(0);
-    overflowed = 0;
-    while (overflowed == 0)
-      read_register(REG_OVERFLOWED, overflowed);
-    write_register(REG_STATUS, STATUS_OVERFLOW);
-    repeat (20) @(posedge pclk);
-    @(negedge pclk);
-    pclk_stopped = 1'b1;
-    if (output_position == expect_queue.size())
-      fail("first overflowed segment left before pclk stopped");
-
-    phase = "segments overflowed with pclk stopped";
-    wait_output_done();
-    for (int segment = 1; segment < SATURATION_SEGMENTS; segment++)
-      send_segment(0);
-    wait_output_done();
-    pclk_stopped = 1'b0;
-    phase = "counts after pclk restarts";
-    repeat (60) @(posedge pclk);
-    expect_register(REG_CODED,      32'd16);
-    expect_register(REG_DROPPED,    32'd0);
-    expect_register(REG_OVERFLOWED, 32'd16);
-    expect_register(REG_STATUS,     STATUS_OVERFLOW);
+    send_status_saturation();
   endtask
 
   // ===========================================================================

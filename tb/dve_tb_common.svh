@@ -2,10 +2,10 @@
 // dve_tb_common.svh  Register map, case files and steps of the benches
 // =============================================================================
 
-// Included inside a bench module after its fail task. The bench gives the
-// tasks whose timing or checks differ between the benches: load_case,
-// apb_transfer, expect_register, commit, expect_counts and the stream and
-// reset tasks.
+// Included inside a bench module after its fail task and its pclk_stopped
+// flag, which holds pclk low while set. The bench gives the tasks whose
+// timing or checks differ between the benches: load_case, apb_transfer,
+// expect_register, commit, expect_counts and the stream and reset tasks.
 
 // =============================================================================
 // Constants
@@ -27,6 +27,16 @@ localparam int HELD_OVERFLOWS = 7;
 // of the segment behind finds the one ahead already in the transform.
 localparam int TRANSFORM_CYCLES = 1920;
 localparam int COMMIT_DELAY     = 300;
+
+// Seventeen events behind one open status transfer overfill a four-bit
+// accumulator by two.
+localparam int SATURATION_SEGMENTS = 17;
+
+// Payload beats 1 and 2 of the scan_248 segment. The difference
+// coefficient (4, 0) is at position 1 of the 2-4-8 scan of IEC 61834-2,
+// so each block codes (0, 64) by the 16-bit escape and ends at once.
+localparam logic [31:0] SCAN_248_BEAT_1 = 32'h0F00_4FE8;
+localparam logic [31:0] SCAN_248_BEAT_2 = 32'h0600_0000;
 
 localparam logic [11:0] REG_ID         = 12'h000;
 localparam logic [11:0] REG_CONTROL    = 12'h004;
@@ -100,6 +110,10 @@ task automatic check_case(input string path, input int segments);
       fail($sformatf("%s.qno.hex is missing or does not hold %0d segments", path, segments));
 endtask
 
+function automatic int case_overflow(input int segment);
+  return int'(case_qno[2*segment + 1][3:0]);
+endfunction
+
 // =============================================================================
 // Macroblock input
 // =============================================================================
@@ -113,6 +127,24 @@ task automatic send_beats(input int segment, input int first, input int count, i
   for (int beat = first; beat < first + count; beat++)
     input_queue.push_back({last && beat == first + count - 1,
                            case_input[segment*SEGMENT_BEATS + beat % SEGMENT_BEATS][31:0]});
+endtask
+
+// =============================================================================
+// DIF output
+// =============================================================================
+
+// A mask bit of 0 leaves that bit of the word unchecked.
+logic [31:0] expect_queue [$];
+logic [31:0] expect_mask  [$];
+string       expect_label [$];
+int          output_position = 0;
+
+task automatic expect_segment(input int segment);
+  for (int word = 0; word < SEGMENT_WORDS; word++) begin
+    expect_queue.push_back(case_output[segment*SEGMENT_WORDS + word][31:0]);
+    expect_mask.push_back(32'hFFFF_FFFF);
+  end
+  expect_label.push_back($sformatf("%s segment %0d", case_name, segment));
 endtask
 
 // =============================================================================
@@ -442,4 +474,88 @@ task automatic finish_apb_reset();
   send_segment(0);
   wait_output_done();
   expect_counts(2, 0, 0);
+endtask
+
+// Every block alternates rows of samples 144 and 112 and takes the 2-4-8
+// mode. The thirty blocks are equal, every macroblock is coded at QNO 15
+// and no code stream overflows its area, so the five payloads share their
+// first 64 bits. The other beats are framed and counted only.
+task automatic send_scan_248();
+  phase = "2-4-8 segment";
+  for (int beat = 0; beat < SEGMENT_BEATS; beat++)
+    input_queue.push_back({beat == SEGMENT_BEATS - 1,
+                           (beat / 2) % 2 ? 32'h7070_7070 : 32'h9090_9090});
+  for (int macroblock = 0; macroblock < 5; macroblock++)
+    for (int word = 0; word < PAYLOAD_WORDS; word++) begin
+      expect_queue.push_back((word == 0) ? SCAN_248_BEAT_1 :
+                             (word == 1) ? SCAN_248_BEAT_2 : 32'h0);
+      expect_mask.push_back((word < 2) ? 32'hFFFF_FFFF : 32'h0);
+    end
+  expect_label.push_back("scan_248 segment");
+  wait_output_done();
+endtask
+
+// Events that find no running APB side pile up behind one open status
+// transfer. Both sets of counts start from zero, because an APB reset
+// clears the counters. The bench starts it once mb_ready is high after
+// power-on.
+task automatic send_status_saturation();
+  logic [31:0] overflowed;
+
+  // Coded segments during an APB reset. The flat case has no 2-4-8 block,
+  // so this step does not depend on the scan order.
+  load_case("flat", 1);
+  phase = "segments coded during an APB reset";
+  @(negedge pclk);
+  presetn = 1'b0;
+  for (int segment = 0; segment < SATURATION_SEGMENTS; segment++)
+    send_segment(0);
+  wait_output_done();
+  @(negedge pclk);
+  presetn = 1'b1;
+  phase = "counts after the APB reset";
+  repeat (60) @(posedge pclk);
+  expect_register(REG_CODED,      32'd16);
+  expect_register(REG_DROPPED,    32'd0);
+  expect_register(REG_OVERFLOWED, 32'd0);
+  expect_register(REG_STATUS,     32'h0);
+
+  @(negedge pclk);
+  presetn = 1'b0;
+  repeat (2) @(posedge pclk);
+  @(negedge pclk);
+  presetn = 1'b1;
+
+  // A segment reports its overflow at selection and its coding only when
+  // it has left, so the first segment is counted as overflowed before pclk
+  // stops. Its coding then opens the transfer that stays pending, and the
+  // other sixteen overflows and codings fill both accumulators. OVERFLOW
+  // is cleared first, so only the saturated accumulator can set it again.
+  load_case("noise", 1);
+  if (case_overflow(0) != 1)
+    fail("noise case does not overflow");
+  phase = "first overflowed segment";
+  send_segment(0);
+  overflowed = 0;
+  while (overflowed == 0)
+    read_register(REG_OVERFLOWED, overflowed);
+  write_register(REG_STATUS, STATUS_OVERFLOW);
+  repeat (20) @(posedge pclk);
+  @(negedge pclk);
+  pclk_stopped = 1'b1;
+  if (output_position == expect_queue.size())
+    fail("first overflowed segment left before pclk stopped");
+
+  phase = "segments overflowed with pclk stopped";
+  wait_output_done();
+  for (int segment = 1; segment < SATURATION_SEGMENTS; segment++)
+    send_segment(0);
+  wait_output_done();
+  pclk_stopped = 1'b0;
+  phase = "counts after pclk restarts";
+  repeat (60) @(posedge pclk);
+  expect_register(REG_CODED,      32'd16);
+  expect_register(REG_DROPPED,    32'd0);
+  expect_register(REG_OVERFLOWED, 32'd16);
+  expect_register(REG_STATUS,     STATUS_OVERFLOW);
 endtask

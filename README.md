@@ -75,8 +75,10 @@ and `levels` have nothing to judge. The release bars compared every main
 figure with the record of run 016, and nothing was open. The scan shift
 simulation, the four-state check, the floorplan check, the clock script,
 the register file's report, the lockstep comparison (344,877 cycles, no
-mismatch) and the views check passed on its ECO database.
-`signoff/pending` is empty.
+mismatch) and the views check passed on its ECO database. The lockstep
+comparison was then extended to the bench's `status_saturation` run and
+the 2-4-8 segment of its `modes` run (13 parts), and passed on run 017's
+netlist with 464,823 cycles compared. `signoff/pending` is empty.
 
 Run 016, the first layout of this RTL, gave SIGNOFF PASS and the same
 figures, but its lockstep comparison stopped at the script's time limit
@@ -214,9 +216,7 @@ mutants of the default draw, and why no port shows them, are listed in
   and scan mode rest on the scan shift simulation. The bench's protocol
   monitors (`mb_ready` during reset and configuration, `dif_valid` during
   reset, `dif_` data held while `dif_ready` is low, `apb_ready` during APB
-  reset) do not run in the lockstep comparison, nor do the bench's
-  `status_saturation` run and the 2-4-8 segment that ends its `modes`
-  run. The BUSY polls and the
+  reset) do not run in the lockstep comparison, the BUSY polls and the
   status checks inside the shared core-reset steps read only the RTL, and
   the workload figures are not checked there.
 - At power-up `dve_class` resolves the unknown `exceeded` and `activity`
