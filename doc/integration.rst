@@ -19,10 +19,10 @@ the Turnstone-DVE specification, section 15.
 Every measured figure in this document names the run it comes from. The
 views delivered are those of release 1.3, run 017: the ECO database that
 ``make eco`` built from a clean checkout at 135 MHz, which gave SIGNOFF
-PASS under sign-off's release bars, and whose views check passed. Run 016
-built the same RTL from the same flow inputs and gave SIGNOFF PASS with
-the kit's extra DRC rules, and run 017 repeated each of its figures that
-sign-off records, with the same clock, scan and floorplan figures. The
+PASS under sign-off's release bars, passed the kit's extra DRC rules in a
+run of their own, and whose views check passed. Run 016 built the same
+RTL from the same flow inputs, and run 017 repeated each of its figures
+that sign-off records, with the same clock, scan and floorplan figures. The
 timing, clock, power, supply and register-file figures of the 135 MHz
 block are given for run 016 or run 017. Run 011 is release 1.1 at
 115 MHz, the ECO database of commit dced443. Both grades synthesize to

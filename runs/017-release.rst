@@ -66,8 +66,13 @@ hold endpoint is ``u_in_buf1`` data input 7 in both modes. Removal has
 reset synchronizer), and the static drop is 0.07% on ``VDD`` and 0.08% on
 ``VSS``.
 
-A release leaves out the kit's extra DRC rules above 10,000 cells. Run
-016, on a database built from the same inputs, passed them.
+A release leaves out the kit's extra DRC rules above 10,000 cells, so
+they were run on the same database by ``signoff run signoff/dve.toml
+--only drc --out build/signoff/drc-extra -j 8``, beside the other
+checks::
+
+    PASS  drc          3 of 3 items passed, 4787 s
+            note: density was not checked
 
 Project checks
 --------------

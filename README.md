@@ -59,7 +59,7 @@ OpenSTA with the 115 MHz constraints on sign-off's slow extraction.
 | Clock skew at slow | at most 0.6 ns | the same | 0.560 ns, the SRAMs clocked ahead of their read registers | clock script |
 | Static IR drop per rail | at most 3% | the same | 0.07% VDD (0.90 mV), 0.08% VSS (0.92 mV), fed over every TopMetal1 pin | sign-off `ir` |
 | Power in the workload | at most 52.4 mW | none | 50.48 mW at 7.407 ns | sign-off `power` |
-| DRC, LVS | clean | the same | DRC clean without the kit's extra rules, which a release leaves out (run 016 passed them), LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | the same | DRC clean, with the kit's extra rules in a run of their own, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Scan | every flop on a chain | the same | 16 chains, 5,969 flops, all flushed | scan shift simulation |
 
 The power target of the 135 MHz grade is release 1.1's energy per segment
@@ -72,7 +72,9 @@ Release 1.3 is run 017 (`runs/017-release.rst`). It built the RTL of
 commit 3409024 from a clean checkout with the flow inputs of run 016, and
 `signoff run --release` gave SIGNOFF PASS: 32 checks pass, and `rebuilt`
 and `levels` have nothing to judge. The release bars compared every main
-figure with the record of run 016, and nothing was open. The scan shift
+figure with the record of run 016, and nothing was open. A release leaves
+out the kit's extra DRC rules, which passed on the same database in a run
+of their own (`--only drc`). The scan shift
 simulation, the four-state check, the floorplan check, the clock script,
 the register file's report, the lockstep comparison (344,877 cycles, no
 mismatch) and the views check passed on its ECO database. The lockstep
@@ -253,6 +255,10 @@ mutants of the default draw, and why no port shows them, are listed in
   015: 0.540 ns against 0.449 ns; run 017: 0.560 ns routed).
 - The 115 MHz grade was not taken through the flow or sign-off for this
   release. Its setup figure is run 017's database timed at 8.695 ns.
+- The bench stops `pclk` only once one overflow has been counted and its
+  coding holds a status transfer open. Events that pile up behind a
+  `pclk` stopped before any event are covered only by the same
+  accumulators' run under an APB reset, not by a run of their own.
 - The ECO stage reroutes every port net and the whole clock trunk, since
   the router broke those nets when it reworked their neighbourhood. Its own
   open-net check reads its nominal extraction, so sign-off's `parasitics`
