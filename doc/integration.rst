@@ -1444,7 +1444,8 @@ of runs 011, 016 and 017 show:
   netlist at every output port (``scripts/rtl_lockstep.sh``) runs as an
   extra check. On run 017's netlist it compared 344,877 cycles without a
   mismatch, and 464,823 once it took the bench's ``status_saturation``
-  run and 2-4-8 segment as well.
+  run and 2-4-8 segment as well. Its part 12 compared 167,991 cycles once
+  the ``status_saturation`` run had its last step.
 * At power-up the classifier's ``exceeded`` and ``activity`` registers,
   which have no reset, resolve to class 3 in the RTL but stay unknown in the
   netlist. A gate-level simulation of the chip will see unknown values on

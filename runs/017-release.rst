@@ -120,6 +120,16 @@ caught both damaged copies, exit status 1::
     BENCH ERROR netlist register 0x00c reads 0000ffdf, expected 0000ffff (cycle 223, staging read-back)
     Self-test: the damaged register bit failed the register map checks in part 8
 
+The ``status_saturation`` run then got a last step, 17 segments coded
+with ``pclk`` stopped before the first of them, after which 15 coded and
+16 overflowed segments are expected. On the same netlist part 12 passed
+again, with part 7 beside it; parts 0 to 11 do not run that step and were
+not repeated::
+
+    part 12: 51 segments, 3 register rounds, 167991 cycles compared, 0 with a mismatch
+    part 12 ran 851 s of 1800 s
+    LOCKSTEP PASS
+
 The same routed database timed at 8.695 ns with the 115 MHz constraints,
 by the ECO stage's own check script on sign-off's extraction, has
 +1.412 ns of setup at the slow corner (run 015: +1.324 ns).

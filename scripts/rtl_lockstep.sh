@@ -199,8 +199,8 @@ echo "Compile   $(( $(date +%s) - start )) s"
 # cases and parts 6 to 12 the other runs of the main testbench, resets in
 # traffic among them. Part 7 ends with the 2-4-8 segment of the modes run,
 # and part 12 is the status saturation run. In one run Icarus would need
-# about 45 minutes for the gate netlist. The longest part, 12, takes 500 to
-# 720 s on one core of a busy machine, most of it in its noise segments. The
+# about 50 minutes for the gate netlist. The longest part, 12, takes about
+# 850 s on one core of a busy machine, most of it in its noise segments. The
 # limit of a part is the guard against a hung simulation and leaves room for
 # a loaded machine (DVE_LOCKSTEP_LIMIT sets it, in seconds). Each part's time
 # is printed.

@@ -710,7 +710,7 @@ module dve_lockstep_tb;
   endtask
 
   task automatic run_status_saturation();
-    cycle_limit = 140000;
+    cycle_limit = 200000;
     while (rtl_mb_ready !== 1'b1)
       @(negedge clk);
     send_status_saturation();

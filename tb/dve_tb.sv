@@ -788,7 +788,7 @@ module dve_tb;
   endtask
 
   task automatic run_status_saturation();
-    watchdog_limit = 140000;
+    watchdog_limit = 200000;
     power_on();
     wait (mb_ready === 1'b1);
     send_status_saturation();

@@ -558,4 +558,28 @@ task automatic send_status_saturation();
   expect_register(REG_DROPPED,    32'd0);
   expect_register(REG_OVERFLOWED, 32'd16);
   expect_register(REG_STATUS,     STATUS_OVERFLOW);
+
+  // With pclk stopped before the first event, the first overflow opens the
+  // transfer alone, so 15 codings and 15 more overflows wait behind it.
+  @(negedge pclk);
+  presetn = 1'b0;
+  repeat (2) @(posedge pclk);
+  @(negedge pclk);
+  presetn = 1'b1;
+  repeat (20) @(posedge pclk);
+  @(negedge pclk);
+  pclk_stopped = 1'b1;
+
+  load_case("noise", 1);
+  phase = "segments coded with pclk stopped throughout";
+  for (int segment = 0; segment < SATURATION_SEGMENTS; segment++)
+    send_segment(0);
+  wait_output_done();
+  pclk_stopped = 1'b0;
+  phase = "counts after pclk restarts again";
+  repeat (60) @(posedge pclk);
+  expect_register(REG_CODED,      32'd15);
+  expect_register(REG_DROPPED,    32'd0);
+  expect_register(REG_OVERFLOWED, 32'd16);
+  expect_register(REG_STATUS,     STATUS_OVERFLOW);
 endtask

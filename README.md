@@ -76,15 +76,10 @@ figure with the record of run 016, and nothing was open. A release leaves
 out the kit's extra DRC rules, which passed on the same database in a run
 of their own (`--only drc`). The scan shift
 simulation, the four-state check, the floorplan check, the clock script,
-the register file's report, the lockstep comparison (344,877 cycles, no
-mismatch) and the views check passed on its ECO database. The lockstep
-comparison was then extended to the bench's `status_saturation` run and
-the 2-4-8 segment of its `modes` run (13 parts), and passed on run 017's
-netlist with 464,823 cycles compared. `signoff/pending` is empty.
-
-Run 016, the first layout of this RTL, gave SIGNOFF PASS and the same
-figures, but its lockstep comparison stopped at the script's time limit
-of 570 s a part, so it wrote no views. The limit is now 1,800 s.
+the register file's report and the views check passed on its ECO
+database. The lockstep comparison, which takes every run of the main
+bench, passed on its netlist with no mismatch (the run record gives the
+cycles of each part). `signoff/pending` is empty.
 
 The register-by-register RTL comparison (`rtl`) passes: every register of
 the RTL pairs with one of the netlist, and all next states but three
@@ -126,8 +121,11 @@ flow. No ECO patch or metal change was made, so none stays in the tree.
 
 The main testbench checks both: the `modes` run ends with a segment of
 2-4-8 blocks whose payload words are typed in from the standard, and the
-`status_saturation` run codes 17 segments while `presetn` is held low, then
-16 more while `pclk` is stopped. Both failed on the RTL of release 1.2.
+`status_saturation` run codes 17 segments while `presetn` is held low, 16
+more while `pclk` is stopped behind one counted overflow, and 17 more with
+`pclk` stopped before the first of them (15 coded and 16 overflowed). On
+the RTL of release 1.2 the run fails at its first count, and the last step
+run alone fails too (`SEGMENTS_CODED` reads 1).
 
 Release 1.2 was run 015's database, from commit 8c7e751, at 135 MHz.
 Release 1.1 was run 011's database, from commit dced443, at 115 MHz.
@@ -255,10 +253,6 @@ mutants of the default draw, and why no port shows them, are listed in
   015: 0.540 ns against 0.449 ns; run 017: 0.560 ns routed).
 - The 115 MHz grade was not taken through the flow or sign-off for this
   release. Its setup figure is run 017's database timed at 8.695 ns.
-- The bench stops `pclk` only once one overflow has been counted and its
-  coding holds a status transfer open. Events that pile up behind a
-  `pclk` stopped before any event are covered only by the same
-  accumulators' run under an APB reset, not by a run of their own.
 - The ECO stage reroutes every port net and the whole clock trunk, since
   the router broke those nets when it reworked their neighbourhood. Its own
   open-net check reads its nominal extraction, so sign-off's `parasitics`
