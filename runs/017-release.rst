@@ -7,8 +7,8 @@ sign-off, which compare every main figure with the record of run 016 and
 allow nothing to be open. It was run because run 016 stopped at the
 lockstep comparison, so its views were never written. The lockstep script
 of commit 29a7236 gives a part 1,800 s in place of 570 s and prints each
-part's time (run 016's record gives the cause). Nothing that the flow
-reads changed between run 016 and this run::
+part's time (run 016's record says what is known of its time-out). Nothing
+that the flow reads changed between run 016 and this run::
 
     git clone ... repo && cd repo
     make eco GRADE=135 CPUS=0-7 NUM_CORES=8
