@@ -1430,10 +1430,11 @@ of runs 011, 016 and 017 show:
   ``u_coef_buf0`` (run 016). On the flow's estimate the SRAMs are clocked
   0.20 to 0.28 ns ahead of their earliest read registers, short of the
   0.6 ns that the flow aims for.
-* No block has been built at the 115 MHz grade with the present flow (SRAM
-  clock lead, hold margin of 0.05 ns, setup repair in the ECO stage).
-  Release 1.1 (run 011) was built at 115 MHz with the flow before those
-  changes.
+* The views delivered are those of the 135 MHz block. Run 018 built the
+  115 MHz grade with the present flow and passed every sign-off check but
+  ``record`` (setup +0.634 ns, hold +0.012 ns, skew 0.494 ns), but no
+  views were written from it. Release 1.1 (run 011) was built at 115 MHz
+  with an earlier flow.
 
 * The register-by-register RTL comparison of the sign-off passes, with
   all but three next states proved, but it is not a full proof. Three of

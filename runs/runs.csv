@@ -27,3 +27,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016-release eco,eco,0.124,0.00,0.011,0,0,1305280
 017-release base,final,0.124,0.00,-0.048,0,not run,1304928
 017-release eco,eco,0.124,0.00,0.011,0,0,1305280
+018-grade-115 base,final,0.629,0.00,-0.008,0,not run,1305358
+018-grade-115 eco,eco,0.634,0.00,0.012,0,0,1305499

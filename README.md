@@ -251,8 +251,11 @@ mutants of the default draw, and why no port shows them, are listed in
   still puts the SRAM clock pins 0.02 to 0.13 ns later than the extraction
   does (run 013), so the routed skew comes out above the estimate (run
   015: 0.540 ns against 0.449 ns; run 017: 0.560 ns routed).
-- The 115 MHz grade was not taken through the flow or sign-off for this
-  release. Its setup figure is run 017's database timed at 8.695 ns.
+- The 115 MHz grade was taken through the flow and every sign-off check
+  but `record` in run 018 (`runs/018-grade-115.rst`): all passed, with
+  +0.634 ns of setup and 43.02 mW. The lockstep comparison and the views
+  were not run on that database, and the table above gives the 115 MHz
+  setup of run 017's database, the release.
 - The ECO stage reroutes every port net and the whole clock trunk, since
   the router broke those nets when it reworked their neighbourhood. Its own
   open-net check reads its nominal extraction, so sign-off's `parasitics`
