@@ -74,12 +74,15 @@ commit 3409024 from a clean checkout with the flow inputs of run 016, and
 and `levels` have nothing to judge. The release bars compared every main
 figure with the record of run 016, and nothing was open. A release leaves
 out the kit's extra DRC rules, which passed on the same database in a run
-of their own (`--only drc`). The scan shift
-simulation, the four-state check, the floorplan check, the clock script,
-the register file's report and the views check passed on its ECO
-database. The lockstep comparison, which takes every run of the main
-bench, passed on its netlist with no mismatch (the run record gives the
-cycles of each part). `signoff/pending` is empty.
+of their own (`--only drc`). The scan shift simulation, the four-state
+check, the floorplan check, the clock script, the register file's report
+and the views check passed on its ECO database. The lockstep comparison,
+which takes every run of the main bench, passed on its netlist with no
+mismatch (the run record gives the cycles of each part). The last step of
+the bench's `status_saturation` run (commit 216f041) came after run 017's
+sign-off, so sign-off's `bench` and `gatesim` did not run it; it passes on
+the RTL (`make test`) and in the lockstep comparison on run 017's netlist.
+`signoff/pending` is empty.
 
 The register-by-register RTL comparison (`rtl`) passes: every register of
 the RTL pairs with one of the netlist, and all next states but three
